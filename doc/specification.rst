@@ -13,8 +13,8 @@ implemented in ASAP7.
 
 This document is the specification that the reference model, the RTL and the
 testbench follow. The port and register tables, and the outcome of every pair
-of requests that can meet on one resource, are in the interface description
-(``interface.rst``). The floorplan and clocking are in the chapters at the end.
+of requests that can meet on one resource, are in the LAUDATION-DPT
+interface. The floorplan and clocking are in the chapters at the end.
 
 Number formats
 --------------
@@ -189,8 +189,9 @@ Each slot has a state (EMPTY, BUILDING, READY or FAILED), a 1-bit generation
 and a count of resident rays. After a core reset every slot is EMPTY with
 generation 0.
 
-When the first beat of a triangle for slot ``S`` reaches the builder, the slot
-takes the new generation at once, and stops accepting rays of the old one.
+When the first beat of a triangle for slot ``S`` is accepted at the port, the
+slot takes the new generation in the next cycle and stops accepting rays of
+the old one. A slot check in that cycle still sees the old state.
 Its state becomes BUILDING. The builder then holds the beat (``disp_tready``
 low) until the slot's resident count is zero, and builds the triangle from the
 next cycle on. The slot becomes READY only when the last word of the triangle
@@ -224,7 +225,15 @@ generation ``g``:
 
 A ray counts as resident from the cycle of its slot check until its retire.
 If the slot check and the builder's start fall in one cycle, the ray wins: it
-is counted, and the build waits for it. The stream source may reuse a slot's
+is counted, and the build waits for it. A ray of the new generation that is
+checked before the switch is answered as stale, so the transform unit sends
+rays of a new generation only once the stream source has sent its first beat
+and the block has accepted it.
+
+The checks of one ray are made in this order, and the first that applies
+decides: RAY_SLOT, RAY_RANGE, RAY_EMPTY, RAY_STALE, wait, accept. The id
+check comes before all of them, since a ray whose id is in use does not reach
+the slot check. The stream source may reuse a slot's
 generation value only after every ray sent with the earlier use of that value
 has passed the intake's slot check. The testbench asserts this rule.
 
@@ -467,11 +476,13 @@ The tester returns ``hit_valid``, ``hit_ready`` and ``hit_data[31:0]``:
 An update writes the new ``t_max`` for the ray, and every step that reads
 ``t_max`` in the cycle of the write or later uses it. The tester only ever
 lowers ``t_max``. A retire frees the ray's id after the update, if any, has
-been applied. The ray's first step after acceptance uses the ray's own
-``t_max`` until its first update arrives.
+been applied. Until a ray's first update arrives, its steps use the
+``t_max`` that came with the ray.
 
 A hit or retire for an id that is not in use is dropped and sets HIT_IDLE. A
-retire for a ray that has not yet ended is dropped and sets RETIRE_EARLY.
+retire for a ray that has not yet ended is dropped and sets RETIRE_EARLY; an
+update in the same hit is still applied. An update is written within two
+cycles of its handshake, and a step that issues later uses it.
 ``hit_ready`` is high whenever the core is out of reset.
 
 Resets
@@ -498,7 +509,14 @@ or offers a transfer from the moment its reset port falls. The domain's
 flip-flops are reset synchronously from a copy of the synchronizer output
 delayed by two more flops, so the internal reset asserts and releases on
 clock edges. The ready and valid outputs stay gated until that copy releases
-too. In ``test_mode`` the synchronizer outputs are held inactive.
+too. In ``test_mode`` the synchronizer outputs are held inactive. The two
+delay flops of each domain are ordinary scanned flops.
+
+The flop that divides the clock for ``cfg_clk`` toggles on every core cycle
+and is forced low only while both reset ports are low, seen through a third
+two-flop synchronizer on the core clock. A reset of one domain alone
+therefore never stops, shortens or stretches ``cfg_clk``, and at power-up,
+when both resets are held, the divider starts from a known phase.
 
 Throughput and latency
 ----------------------
@@ -512,4 +530,371 @@ not waiting for leaf FIFO credit. A loaded cycle is one in which at least nine
 rays are able to step. The block counts loaded cycles, steps issued in loaded
 cycles, build cycles (cycles in which a triangle is in progress, from its
 first beat's acceptance until its slot becomes READY or FAILED) and built
-triangles (those that became READY).
+triangles (those that became READY). An error ray takes one issue slot of
+the loop, to send its record, and counts as a step. Counters wrap at 2^32.
+A write to CONTROL takes effect in the core cycle after the cfg_clk edge
+that completes it.
+
+Units
+-----
+
+The block is one flat module. Rays enter at the intake, the scheduler and
+the engine run them through the node-step loop, and leaf records leave
+through the leaf FIFO. The builder fills the banks from the stream alongside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Unit
+     - Work
+     - Storage
+   * - Clocking
+     - Makes ``cfg_clk`` with a clock gate that opens on alternate core
+       cycles, drives ``csr_phase``, and holds the reset synchronizers of
+       both domains.
+     - flops
+   * - Registers
+     - AXI4-Lite slave on ``cfg_clk``. Holds CONTROL, reads the status,
+       slot, error and counter flops of the core, and sends them clear
+       pulses one core cycle long.
+     - flops
+   * - Errors
+     - Sticky error bits in ``core_clk`` flops, set by one-cycle events from
+       the builder, the intake and the hit port.
+     - flops
+   * - Intake and reciprocal unit
+     - Registers a ray, checks its id, slot, generation and range, writes
+       its ray state and starts its first step from the intake registers.
+       One pipelined reciprocal unit, shared by the four slopes, forms the
+       reciprocal records. Takes at most one ray every four cycles.
+     - ray-state RAM
+   * - Builder and slot table
+     - Checks each beat, forms the four leaf min/max pairs and folds them
+       into the words of the parent, grandparent and root. The slot table
+       holds the state, generation, resident count and seen mask of the
+       twelve slots.
+     - flops
+   * - Banks and write buffers
+     - The four pyramid banks behind one wrapper, the bank mux, and one
+       write buffer per bank that drains when its bank is not read.
+     - 4 x ``fakeram_256x128``, flops
+   * - Engine and ray table
+     - Holds the changing state of each ray (node, depth, ``t_lo``, stack
+       pointer and count, overflow flag, restart record, hit-seen flag and
+       status) and applies the outcome of each step.
+     - flops, one clock gate per entry
+   * - Scheduler
+     - Picks the next ray to step among those able to step, and reserves
+       its leaf FIFO entries at issue.
+     - flops
+   * - Ray-state RAM
+     - Origin, reciprocal records, initial ``t_max`` and the slot fields of
+       each ray. Written once at acceptance, read in cycle 1 of each step.
+     - 1 x ``fakeram7_64x256``
+   * - ``t_max`` regfile and hit port
+     - Takes hits, writes ``t_max``, sets the hit-seen flag and frees ids
+       on retire. A write is forwarded to a read of the same row in the same
+       cycle.
+     - 1 x ``fakeregfile_64x64``, mask tied high
+   * - Queue manager
+     - The stack of each ray, eight 32-bit entries of node, depth and entry
+       time, two entries to a macro row, with the ray id as the row. Pushes
+       up to three entries with the write mask, pops on a miss, and drops
+       the bottom entry on overflow.
+     - 4 x ``fakeregfile_64x64``
+   * - Clip array, sort and select
+     - Crossings, bounds and intervals of ``CLIP_LANES`` children a cycle,
+       with eleven 16 x 16 multipliers at four lanes. Sort and select order
+       the survivors, pick the nearest and form the queue write enables in
+       one cycle.
+     - none
+   * - Leaf FIFO
+     - Credited FIFO of leaf records for the leaf port.
+     - flops
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers.
+The simulation models of the fakeram macros in the PDK cannot be used as
+they are. Two of them OR the new data into the old word, the regfile model
+has the pins of a single-port RAM, and the ``fakeram7_64x256`` model is an
+empty black box. The wrappers therefore carry our own behavioural models with
+the pin names of the LEF views.
+
+Node-step loop
+--------------
+
+A step runs through eight pipeline stages at four clip lanes, one core cycle
+each, from the pyramid address register to the ray's next address with the
+SRAM read included. A ray is in the loop at most once, so the scheduler can
+issue a step in every cycle whenever as many rays as the loop has cycles are
+able to step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - Issue
+     - The pyramid address register (bank, row) and the ray id load. The
+       addresses of the bank, the ray-state RAM, the ``t_max`` regfile and
+       the queue row are driven.
+   * - 1
+     - Read
+     - SRAM access, bank mux, node word registered. The ray's state word,
+       ``t_max`` and whole queue row are read.
+   * - 2
+     - Operands
+     - Bound minus origin height, midline minus origin coordinate,
+       reciprocal record selected for each axis.
+   * - 3
+     - Multiply 1
+     - Partial products of the eleven multipliers.
+   * - 4
+     - Multiply and scale
+     - Final addition, edge products formed from the midline products,
+       products shifted to ``t``, entry and exit ordered by the sign of the
+       slope and rounded outward.
+   * - 5
+     - Intervals
+     - Entry and exit of each child against [``t_lo``, ``t_max``], survive
+       flags.
+   * - 6
+     - Select
+     - Survivors ordered front to back, nearest child picked, queue write
+       enables formed.
+   * - 7
+     - Next
+     - Queue write, pop or restart. The next node's bank and row reach the
+       issue mux, and the pyramid address register loads at the next edge.
+
+At two lanes the clip array takes children 0 and 1 in one pass and children 2
+and 3 one cycle later. Select then waits for the second pair, so select falls
+in cycle 7, next in cycle 8, and the loop takes nine cycles. One step issues
+every two cycles. If the multiply-and-scale stage does not close at the slow
+corner at four lanes, scaling gets a cycle of its own and the four-lane loop
+becomes nine cycles, and two lanes then need a new plan before they can be
+chosen.
+
+The loop shares its memories with the builder, the intake and the hit port
+under these rules.
+
+* The queue write of a step lands at the end of cycle 7, before the same
+  ray's next read in cycle 1, because a ray is in the loop at most once. No
+  step both pushes and pops.
+* A new ray's first step issues straight from the intake registers in the
+  cycle in which its state is written. The single-port ray-state RAM
+  therefore never takes a read cycle away from the loop.
+* Bank reads have priority over builder writes. A write waits in its bank's
+  buffer, and a full buffer holds ``disp_tready`` low.
+* Until a ray's first hit, the loop takes ``t_max`` from the ray-state word.
+  After it, the hit-seen flag selects the regfile, and a hit written in the
+  cycle of the read is forwarded.
+* A step reserves its leaf FIFO entries at issue (four at a leaf parent, one
+  where the queue is empty and no restart is pending), so the loop never
+  stalls once a step has issued.
+
+Clocking
+--------
+
+The block has one clock port, ``clk``. In functional mode it carries
+``core_clk`` at 0.943 ns (1.0604 GHz, which meets the 1.06 GHz target after
+rounding). The register domain runs on ``cfg_clk`` at 1.886 ns, which a
+clock gate near the root of the tree makes by passing every other
+``core_clk`` pulse. The gate's enable comes from a flop that toggles on every
+core edge. The constraints name the generated clock ``cfg_clk``, and any
+further clock on the register branch keeps that prefix.
+
+Both clocks come from one tree and their rising edges coincide, so the paths
+between the domains are ordinary synchronous paths. They are timed within one
+core period, with no exception.
+
+``csr_phase`` is a ``core_clk`` flop output that is high in the core cycle
+that ends on a rising edge of ``cfg_clk``. The AXI4-Lite master, which runs
+on the core clock, uses it to find those edges.
+
+In shift mode ``clk`` carries ``scan_clk`` at 10 ns, and ``scan_en`` forces
+the ``cfg_clk`` gate open so that the register flops shift with the rest. The
+16 scan chains are balanced to within one flop and ordered by placement. A
+lockup latch sits wherever a chain passes between ``core_clk`` and
+``cfg_clk`` flops, and no chain ends on the first stage of a synchronizer.
+Every functional flop is scanned.
+
+The reset synchronizers are described in the Resets chapter. The core
+domain's synchronizer runs on ``core_clk`` and the register domain's on
+``cfg_clk``. They sit in the south band beside the clock gate.
+
+There is one clock tree from ``clk``. SRAM clock pins are left out when the
+tree is built and are then hung on a tap about 60 ps ahead of the register
+sinks. The early clock covers the SRAM input hold (50 ps in the macro views,
+55 ps with the 10% derate) and gives the read paths through the bank mux the
+same 60 ps. We aim for 30 ps of skew among the registers and 300 ps of
+insertion delay at the slow corner. Cells are LVT, with SLVT on at most 28%
+of the cells.
+
+Sizing
+------
+
+The macro sizes come from the LEF views of the PDK. Each macro keeps a 2 um
+halo on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - With halo (um)
+     - With halo (um2)
+     - Total with halo (um2)
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.00
+     - 1,404.5
+     - 20.72 x 88.00
+     - 1,823.4
+     - 7,293.4
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.80
+     - 1,556.1
+     - 37.25 x 50.80
+     - 1,892.3
+     - 1,892.3
+   * - ``fakeregfile_64x64``
+     - 5
+     - 8.36 x 28.00
+     - 234.1
+     - 12.36 x 32.00
+     - 395.5
+     - 1,977.6
+
+The ten macros take 8,344 um2 (4 x 1,404.5 + 1,556.1 + 5 x 234.1), or
+11,163 um2 with their halos.
+
+Utilization is the standard-cell area of the scan-inserted netlist, without
+taps and fill, over the free core area. The free area is the core less each
+macro grown by its halo and less any hard blockage. The starting
+utilization is 50%.
+
+We estimate about 9,000 flops, a quarter of them in the ray table, and
+eleven multipliers of about 800 cells each, for about 7,000 um2 of cell
+area. At 50% the cells need 14,000 um2 of free area, so the core is
+11,163 + 14,000 = 25,163 um2. With the north-south side 1.6 times the east-west side, that is
+about 125 um wide and 201 um tall. The outline will be set from the measured
+cell area of the first full pass, and it is frozen at RTL freeze.
+
+Hold buffers and clock-tree cells are counted on a line of their own, in
+cells and in area, because the scan-inserted netlist does not have them. Hold
+buffers go on the scan paths and at the 1,462 SRAM inputs that are not
+clocks. Those are 4 x 138 on the banks (128 data, 8 address, write and chip
+enable), 264 on the ray-state RAM, 4 x 142 on the queue regfiles (64 data, 64
+mask, two 6-bit addresses and two enables) and 78 on the ``t_max`` regfile,
+whose mask is tied high.
+
+The cell count is taken at the first synthesis and placement with
+``CLIP_LANES`` = 4. ``CLIP_LANES`` is then set to 4 or 2, whichever comes
+nearer to 50,000 placed cells. Three lanes are not used, because four
+children would still take two passes. If the count is still far from 50,000
+at the chosen lane count, the planned size is corrected here, and nothing is
+padded or cut.
+
+Each loop stage has the 0.943 ns period less 28 ps of setup uncertainty, so
+915 ps at the slow corner with 5% OCV. The SRAM views give a read time of
+218 ps from the clock and 50 ps of setup and hold on every input. They are
+characterized at one typical corner only, so every figure below that uses
+them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget with the SRAM clock 60 ps early
+   * - Issue register to SRAM inputs (cycle 0)
+     - 915 - 60 - 50 = 805 ps
+   * - SRAM output through the bank mux to a register (cycle 1)
+     - 915 - (218 - 60) = 757 ps, less the register's setup
+   * - Hold at the SRAM inputs
+     - 60 ps of early clock against 55 ps of derated hold
+
+The power estimate is about 40 mW: 21 mW in the macros (3 mW for each
+pyramid bank and 1.5 mW for each other macro) and about 19 mW in the cells.
+Over the 25,163 um2 core that is 1.6 W/mm2, against an IR-drop limit of 3% per
+rail.
+
+Floorplan
+---------
+
+The floorplan follows the node-step loop, which runs from the banks through
+the clip array and the queue regfiles back to the bank address. The banks
+sit at the top, the clip array under them, and the queue regfiles under the
+clip array, so the loop runs down the middle of the block and its return
+path goes straight north.
+
+All fakeram pins lie on one vertical edge on M4, and the macros block M1 to
+M4 only. Each macro is placed R0 or MY with its pins facing the logic that
+uses them, and signals cross the macros on M5 to M7.
+
+* North band: the ``disp_*`` pins are centred on the north edge, with the
+  builder in a band about 12 um tall beneath them.
+* Bank row: beneath the builder, the four banks form two mirrored pairs. B0
+  (MY) faces B1 (R0) across a channel of about 12 um, and B2 (MY) faces B3
+  (R0) likewise. The first level of the bank mux sits in each channel and
+  the last level below the row.
+* Centre: the clip array under the bank row, with sort and select at its
+  south end.
+* South centre: the four queue regfiles as two facing pairs around the
+  queue manager and the next-address logic, whose output runs north to the
+  bank addresses.
+* West: the ``ray_*`` pins in the middle third of the west edge with the
+  intake beside them. The ray-state RAM is placed below the intake, about
+  15 um in from the edge, MY so that its pins face the clip array. The
+  ``t_max`` regfile is placed next to it, with the ``hit_*`` pins on the west
+  edge south of the ray pins.
+* East: the leaf FIFO and the ``leaf_*`` pins at mid-height.
+* South band: registers, clock gate, reset synchronizers and scan ports, with
+  ``clk`` near the middle of the edge.
+
+At the estimated outline the bank row is about 95 um wide (four banks of
+16.72 um, two 12 um channels and 4 um of halo between B1 and B2) and 88 um
+tall with its halos, which leaves about 15 um on each side of it.
+
+Macros keep their 2 um halo. A channel between facing macros carries only
+the logic of their own pins, and soft blockages keep the placer from filling
+the mouths of those channels.
+
+The power grid has these layers:
+
+* M1 and M2 rails along the cell rows
+* M9 vertical straps, joined to the rails by via stacks at every crossing
+* M8 horizontal straps that join the M9 straps into a mesh
+* a macro grid over each macro from its M4 supply pins up to M9
+
+M2 and M8 both run horizontally, so only a vertical top layer crosses every
+rail, which is why the rails are stacked to M9 and not to M8. M1 to M7 carry
+signals, and the M9 straps are the block's supply pins.
+
+Revision B
+----------
+
+In the next stepping the BVH traversal unit to the north grows, and revision
+B fits the block to a shorter outline. The new unit takes a strip along the
+north edge that removes one tenth of revision A's free core area. At the
+estimate that is 1,400 um2, a strip about 11 um tall, or 5.6% of the height.
+The width stays the same, so the outline drops to about 125 x 189 um (about
+1.51:1), and the starting utilization rises to 50 / 0.9 = 55.6%.
+
+The RTL, the constraints and the targets are frozen. Revision B starts from
+revision A's netlist, which it must stay equivalent to, and is floorplanned,
+placed and routed again. Macros may move. West, east and south pins keep
+their coordinates. North pins keep their order and move down with the
+edge.
+
+Revision B is signed off with the ``dpt`` configuration and its revision B
+variant, which adds a frozen table against revision A's netlist and its own
+outline goal. Its run record compares the pin positions and the utilization
+of the two revisions.

@@ -1,0 +1,204 @@
+LAUDATION-DPT design review
+===========================
+
+The block plan was reviewed before design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. Each finding below
+comes with a case that fails, and each fix is now part of the LAUDATION-DPT
+specification. Findings R1 to R11 and the bank-mapping point come from that
+first review. A later review of the specification added C1 to C6.
+
+Testbench runs are named by their ``+test=`` argument. The status column is
+filled in as the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 17 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - The reset synchronizer asserted on a clock edge and the ready
+       outputs were registered, so ``ray_ready``, ``hit_ready`` and
+       ``disp_tready`` stayed high for up to three edges after ``rst_n``
+       fell. An AXI4-Lite write accepted in that window lost its response.
+     - high
+     - Synchronizers assert at once, and the asserted reset gates the ready
+       and valid outputs. A transaction in flight when ``cfg_rst_n`` falls is
+       lost, and the master is reset with it.
+     - ``reset_core``, ``reset_cfg``
+     - open
+   * - R2
+     - A core reset on its own left ids in flight at the tester and slots
+       that the stream source would not resend. The intake could hang, or a
+       late hit could lower the ``t_max`` of a reused id.
+     - high
+     - A core reset flushes every ray and slot, and the transform unit,
+       tester and stream source share it. Hits for ids not in use are
+       dropped with HIT_IDLE.
+     - ``reset_core``
+     - open
+   * - R3
+     - Only leaf-parent steps reserved leaf FIFO entries. A ray that missed
+       at the root while ``leaf_ready`` was low had no room for its
+       end-of-ray record, and its id was never retired. A leaf-parent step
+       that also ended the ray needed five entries.
+     - high
+     - A step reserves four entries at a leaf parent and one wherever the
+       queue is empty and no restart is pending. The end-of-ray flag rides
+       on the last leaf.
+     - ``stall``
+     - open
+   * - R4
+     - A beat for slot 12 to 15 wrapped into slot 0's rows, a short stream
+       left upper words stale, an out-of-order stream could not be folded,
+       and rays for an empty slot waited without end.
+     - high
+     - Beats are checked at the port, and a bad stream marks the slot
+       FAILED with a sticky error. Rays for an empty, failed or invalid slot
+       get an error end-of-ray at once.
+     - ``errors``
+     - open
+   * - R5
+     - A ray accepted for slot 3 just before the first beat of a new
+       triangle for slot 3 could traverse a mix of the two pyramids, and a
+       ray meant for the old triangle could wait and traverse the new one.
+     - high
+     - Rays and beats carry a 1-bit slot generation. A ray is resident from
+       its slot check, which wins against the builder's start in the same
+       cycle, and a stale generation is rejected.
+     - ``rebuild``
+     - open
+   * - R6
+     - The ``t_max`` row of a reused id still held the previous ray's hit,
+       so the new ray culled its own hits.
+     - high
+     - The initial ``t_max`` is kept in the ray-state word, and a hit-seen
+       flop per ray selects the regfile value. A hit to the row being read
+       in the same cycle is forwarded.
+     - ``hits``
+     - open
+   * - R7
+     - Counters and sticky bits on ``cfg_clk`` saw events in alternate core
+       cycles only, so at two lanes the throughput ratio read 0 or 2.0.
+     - high
+     - Counters and sticky bits are ``core_clk`` flops beside their events.
+       The register unit reads them and sends clear pulses.
+     - ``workload``, ``csr``
+     - open
+   * - R8
+     - At two or three lanes the second pass moved select and next-address
+       a cycle later, for a ten-cycle loop against the limit of nine. Three
+       lanes could never reach one step per 4/3 cycles.
+     - high
+     - Lanes are 4 or 2. The four-lane loop is eight cycles with scaling
+       folded into the second multiply cycle, which leaves the ninth cycle
+       for the second pass at two lanes.
+     - ``latency``, cell counts at synthesis and placement at four and at
+       two lanes
+     - open
+   * - R9
+     - M2 rails were stacked up to horizontal M8 straps, which lie over a
+       few rails only, so most rails were unconnected. The IR estimate also
+       left out the cells and had no margin at 3%.
+     - high
+     - M9 vertical straps are stacked down to the rails at every crossing,
+       and M8 joins them into a mesh. The estimate includes about 19 mW of
+       cells, and each bump is modelled over its 16 um pad.
+     - sign-off grid and IR checks of the first full pass
+     - open
+   * - R10
+     - About 1,462 SRAM inputs with 55 ps of hold after derating, and the
+       scan paths, needed roughly 9,800 hold buffers that were in neither
+       the cell count nor the outline.
+     - medium
+     - SRAM clock pins hang on a tap about 60 ps ahead of the register
+       sinks. The remaining hold and clock-tree cells are a separate line of
+       the count and area, and the lane choice uses the first placement's
+       count.
+     - cell counts at synthesis, placement, and after the clock tree and
+       hold repair
+     - open
+   * - R11
+     - Utilization counted macro halos as free area, so 50% was really 63%
+       of the placeable area, and revision B would have started near 72%.
+     - medium
+     - Free area excludes the macros with their halos and any hard
+       blockage. The core grew to about 25,200 um2 (125 x 201 um), and the
+       revision B strip to about 11 um.
+     - floorplan check
+     - open
+   * - Bank map
+     - With bank = (node + slot) mod 4, the four words completed by a
+       triangle's last beat (nodes 84, 20, 4 and 0) fell in one bank, which
+       added three cycles before the slot became READY.
+     - low
+     - The bank number also adds the node's depth.
+     - model unit tests, ``workload``
+     - open
+   * - C1
+     - A slot could become READY while its root word still sat in a write
+       buffer behind bank reads, so the first ray of the slot read a stale
+       root.
+     - high
+     - A slot becomes READY only after its last word has been written, with
+       no write for it left in the builder or the buffers.
+     - ``rebuild``, ``workload``
+     - open
+   * - C2
+     - After an overflow, the restart root step admitted every child whose
+       entry was not earlier than the recorded time. With tied entry times
+       the finished children came back, the stack overflowed again, and the
+       ray looped for ever.
+     - high
+     - The restart root step admits only the dropped child, so a ray
+       overflows at most once. The RTL asserts this.
+     - ``overflow``, model unit tests, exact-intersection check
+     - open
+   * - C3
+     - A corner child was clipped to its midline only, so the node's exit
+       was lost and rays were traced through leaves outside the node.
+     - high
+     - Each corner child is also clipped to the node's two other edges.
+       Their crossings come from the midline products plus or minus the
+       reciprocal shifted by the depth, with no extra multiplier.
+     - exact-intersection check, model unit tests, ``levels``
+     - open
+   * - C4
+     - A register reset asserted asynchronously into flops that drive core
+       logic, so core flops could capture a value that changed between
+       clock edges while traffic was running.
+     - high
+     - The asynchronous assertion gates only the ready and valid outputs.
+       Internal flops are reset from a copy delayed by two more flops, which
+       asserts and releases on clock edges. The core domain works the same
+       way.
+     - ``reset_cfg``, ``reset_core``
+     - open
+   * - C5
+     - A ray held up at the transform unit across two rebuilds of its slot
+       carried the same 1-bit generation as the newest triangle and was
+       traversed against it.
+     - high
+     - Interface rule: the stream source may reuse a generation value only
+       after every ray of its earlier use has passed the intake's slot
+       check. The testbench asserts the rule.
+     - ``rebuild``
+     - open
+   * - C6
+     - It was not defined whether an error end-of-ray holds its id. If the
+       block freed the id while the tester also retired it, the retire could
+       land on a new ray with the same id.
+     - high
+     - Every accepted ray, rejected or not, holds its id until it is
+       retired, and the tester sends exactly one retire for each end-of-ray
+       record.
+     - ``errors``
+     - open
+
+Model unit tests and the exact-intersection check are tests of the reference
+model. The cell counts, grid and IR checks and the floorplan check are flow
+runs, recorded in runs/.
