@@ -178,8 +178,9 @@ when:
 * ``disp_tlast`` comes before the last leaf parent (BEAT_SHORT);
 * the last leaf parent comes without ``disp_tlast`` (BEAT_LONG).
 
-After a failure the rest of the triangle, up to its ``disp_tlast``, is taken
-and discarded. Words of a failed triangle that were already written stay in
+A triangle sets one error bit, the first that applies in the order of the
+list. The level is the one of the triangle's first beat. After a failure the
+rest of the triangle, up to its ``disp_tlast``, is taken and discarded. Words of a failed triangle that were already written stay in
 the banks but are never read, since no ray is accepted for a FAILED slot.
 
 Slots and generations
@@ -405,7 +406,9 @@ A push that would hold more than eight entries drops the bottom entry, and the
 ray records that entry's child number at the root (0 to 3) and its entry time
 as a pending restart. At a restart the ray steps the root again with
 ``t_lo`` set to the recorded entry time, and that root step keeps only the
-recorded child. Its other children were finished when the stack emptied.
+recorded child. Its other children were finished when the stack emptied. The restart
+record is cleared when the restart starts, so if a lowered ``t_max`` now
+culls the recorded child, the ray ends.
 
 Only a level-4 triangle can overflow, and each ray overflows at most once.
 The stack holds only siblings of nodes on the current path, at most three from
