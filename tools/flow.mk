@@ -1,0 +1,6 @@
+# Tools of the flow: gatesyn synthesizes, laypnr runs the OpenROAD-flow-scripts steps
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
+SYNTH_SUMMARY = grep -E "FLOW-04[0-6]"
+LAYOUT_EXE = /usr/local/bin/laypnr
+FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
