@@ -1,0 +1,13 @@
+# Placed timing at the slow corner, and the placed DEF
+write_def $::env(RESULTS_DIR)/3_place.def
+
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/3_place_timing.rpt
+report_checks -corner slow -path_delay max -group_path_count 10 -format end > $report
+report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew capacitance fanout} >> $report
+report_checks -corner fast -path_delay min -group_path_count 5 -format end >> $report
+report_worst_slack -max >> $report
+report_wns >> $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_design_area >> $report
