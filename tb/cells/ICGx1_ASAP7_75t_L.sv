@@ -1,0 +1,17 @@
+// Clock gate cell ICGx1_ASAP7_75t_L, behavioural model for simulation
+module ICGx1_ASAP7_75t_L (
+    output logic GCLK,
+    input  logic ENA,
+    input  logic SE,
+    input  logic CLK
+);
+
+    logic enable;
+
+    always_latch begin
+        if (!CLK) enable = ENA | SE;
+    end
+
+    assign GCLK = CLK & enable;
+
+endmodule
