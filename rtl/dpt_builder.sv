@@ -668,9 +668,9 @@ module dpt_builder (
 
     // build counters
     // A triangle is in progress from its start until its slot leaves BUILDING.
-    // It counts as built when its last beat passes the checks, as in the
-    // reference model, so one that a rebuild of its slot replaces before its
-    // words are all written still counts.
+    // It counts as built when its last beat passes the checks, so one that a
+    // rebuild of its slot replaces before its words are all written still
+    // counts.
     logic build_active;
 
     always_comb begin

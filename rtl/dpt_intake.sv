@@ -160,7 +160,7 @@ module dpt_intake (
 
     assign invalid_slot = port_ray.slot >= 4'd12;
 
-    // checks in the order of the specification
+    // slot, range, empty, stale, then wait
     always_comb begin
         must_wait = 1'b0;
         if (invalid_slot) begin
