@@ -1,6 +1,6 @@
 // LAUDATION-DPT displacement min-max pyramid traverser
 module dpt #(
-    parameter int CLIP_LANES = 4
+    parameter int CLIP_LANES = 2
 ) (
     input  logic         clk,
     input  logic         rst_n,
