@@ -58,6 +58,7 @@ module dpt #(
     logic cfg_rst;
     logic core_run;
     logic cfg_run;
+    logic cfg_started;
 
     dpt_clocking u_clocking (
         .clk       (clk),
@@ -71,12 +72,15 @@ module dpt #(
         .rst       (rst),
         .cfg_rst   (cfg_rst),
         .core_run  (core_run),
-        .cfg_run   (cfg_run)
+        .cfg_run   (cfg_run),
+        .cfg_started (cfg_started)
     );
 
     // internal nets
     logic         ray_enable;
     logic         disp_enable;
+    logic         ray_enable_core;
+    logic         disp_enable_core;
     logic [10:0]  error_bits;
     logic [10:0]  error_clear_request;
     logic         counters_clear_request;
@@ -205,12 +209,15 @@ module dpt #(
         .counters_clear         (counters_clear)
     );
 
+    assign ray_enable_core = ray_enable && cfg_started;
+    assign disp_enable_core = disp_enable && cfg_started;
+
     // ray intake
     dpt_intake u_intake (
         .clk               (clk),
         .rst               (rst),
         .core_run          (core_run),
-        .ray_enable        (ray_enable),
+        .ray_enable        (ray_enable_core),
         .ray_valid         (ray_valid),
         .ray_ready         (ray_ready),
         .ray_data          (ray_data),
@@ -244,7 +251,7 @@ module dpt #(
         .clk                    (clk),
         .rst                    (rst),
         .core_run               (core_run),
-        .disp_enable            (disp_enable),
+        .disp_enable            (disp_enable_core),
         .disp_tvalid            (disp_tvalid),
         .disp_tready            (disp_tready),
         .disp_tdata             (disp_tdata),

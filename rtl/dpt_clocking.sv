@@ -18,7 +18,8 @@ module dpt_clocking (
     output logic rst,
     output logic cfg_rst,
     output logic core_run,
-    output logic cfg_run
+    output logic cfg_run,
+    output logic cfg_started
 );
 
     logic core_sync_run;
@@ -90,5 +91,18 @@ module dpt_clocking (
     end
 
     assign cfg_run = cfg_sync_run && !cfg_rst;
+
+    // register domain started
+    // At power-up the register reset acts only once cfg_clk runs, a few cycles
+    // after the core leaves reset, so CONTROL is unknown until then. The
+    // enables that it drives are held off until the register domain has run
+    // once; a later register reset alone leaves this flag set.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            cfg_started <= 1'b0;
+        end else if (cfg_run) begin
+            cfg_started <= 1'b1;
+        end
+    end
 
 endmodule

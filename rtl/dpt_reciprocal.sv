@@ -126,11 +126,17 @@ module dpt_reciprocal #(
 
     assign normalized = position[4] ? 16'h8000 : magnitude_1[15:0] << (4'd15 - position[3:0]);
 
+    // division, four quotient bits a stage
     always_ff @(posedge clk) begin
         if (rst) begin
-            stage_valid[0] <= 1'b0;
+            for (int stage = 0; stage < STAGES; stage++) begin
+                stage_valid[stage] <= 1'b0;
+            end
         end else begin
             stage_valid[0] <= valid_1;
+            for (int stage = 1; stage < STAGES; stage++) begin
+                stage_valid[stage] <= stage_valid[stage - 1];
+            end
         end
     end
 
@@ -144,22 +150,6 @@ module dpt_reciprocal #(
         stage_divisor_3[0] <= {2'b00, normalized} + {1'b0, normalized, 1'b0};
         stage_state[0] <= {16'd0, 16'h4000};
         stage_tag[0] <= tag_1;
-    end
-
-    // division, four quotient bits a stage
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int stage = 1; stage < STAGES; stage++) begin
-                stage_valid[stage] <= 1'b0;
-            end
-        end else begin
-            for (int stage = 1; stage < STAGES; stage++) begin
-                stage_valid[stage] <= stage_valid[stage - 1];
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
         for (int stage = 1; stage < STAGES; stage++) begin
             stage_zero[stage] <= stage_zero[stage - 1];
             stage_negative[stage] <= stage_negative[stage - 1];
