@@ -50,7 +50,7 @@ module dpt_csr_master (
 
   function automatic void fail(string text);
     errors++;
-    $display("ERROR csr: %s (t=%0t)", text, $time);
+    $display("ERROR csr: %s (register cycle %0d)", text, cfg_edges);
   endfunction
 
   // Slave outputs as sampled at the last cfg_clk edge
@@ -65,7 +65,7 @@ module dpt_csr_master (
 
   // Samples the slave at the next cfg_clk edge, then moves off the edge so
   // that new requests never race the slave's flops. Returns 0 instead when
-  // the register reset has been low for two core edges, so that the reset
+  // the register reset has been low for six core edges, so that the reset
   // gating is seen with the request still valid.
   task automatic next_edge(output bit alive);
     int low_edges;
@@ -75,7 +75,7 @@ module dpt_csr_master (
       @(posedge clk);
       if (cfg_rst_n !== 1'b1) begin
         low_edges++;
-        if (low_edges >= 2) begin
+        if (low_edges >= 6) begin
           alive = 1'b0;
           #0.1;
           return;
@@ -109,7 +109,8 @@ module dpt_csr_master (
     bit alive;
     next_edge(alive);
     while (!alive) begin
-      wait (cfg_rst_n === 1'b1);
+      while (cfg_rst_n !== 1'b1)
+        @(posedge clk);
       next_edge(alive);
     end
   endtask

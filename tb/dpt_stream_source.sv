@@ -13,7 +13,6 @@ module dpt_stream_source (
   localparam int BEATS_MAX = 4096;
 
   logic [131:0] beats [BEATS_MAX];
-  int beat_count = 0;
   int position = 0;
   bit busy = 1'b0;
   int gap_percent = 0;
@@ -26,11 +25,11 @@ module dpt_stream_source (
 
   task automatic load(input string path, input int count);
     $readmemh(path, beats, 0, count - 1);
-    beat_count = count;
   endtask
 
   // Plays beats first to last - 1 and stops early when the core reset has
-  // been low for two edges, dropping the beat in flight. Inputs change
+  // been low for six edges, dropping the beat in flight. The beat stays
+  // offered that long to show that the reset gates disp_tready. Inputs change
   // 0.1 ns after the edge so that they never race the block's flops.
   task automatic play(input int first, input int last);
     int low_edges;
@@ -38,7 +37,7 @@ module dpt_stream_source (
     busy = 1'b1;
     position = first;
     low_edges = 0;
-    while (position < last && low_edges < 2) begin
+    while (position < last && low_edges < 6) begin
       if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
         disp_tvalid = 1'b0;
         @(posedge clk);
@@ -55,7 +54,7 @@ module dpt_stream_source (
         taken = disp_tready === 1'b1;
         if (rst_n !== 1'b1)
           low_edges++;
-      end while (!taken && low_edges < 2);
+      end while (!taken && low_edges < 6);
       #0.1;
       if (taken)
         position++;

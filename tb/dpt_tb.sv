@@ -170,9 +170,7 @@ module dpt_tb;
     .clk(clk),
     .rst_n(rst_n),
     .csr_phase(csr_phase),
-    .leaf_valid(leaf_valid),
     .leaf_ready(leaf_ready),
-    .leaf_data(leaf_data),
     .hit_valid(hit_valid),
     .hit_ready(hit_ready),
     .hit_data(hit_data)
@@ -199,9 +197,8 @@ module dpt_tb;
   longint watchdog_cycles = 60000;
   int retire_delay_max = 12;
   int update_percent = 0;
-  int ray_gap_percent = 0;
-  bit ray_aborted;
   bit trace = 1'b0;
+  bit stalling = 1'b0;
 
   // Scoreboard, indexed by ray id. A ray taken while its id is still held
   // waits in the intake, and its records start after the holder's retire.
@@ -221,6 +218,7 @@ module dpt_tb;
   int rays_retired = 0;
   int records_seen = 0;
   int early_retires = 0;
+  int skipped = 0;
   bit triangle_open = 1'b0;
 
   function automatic void fail(string text);
@@ -366,11 +364,10 @@ module dpt_tb;
     int id;
     int gate;
     bit taken;
-    ray_aborted = 1'b0;
     low_edges = 0;
     for (int ray = first; ray < last; ray++) begin
       gate = int'(control[ray][47:32]);
-      while (stream.position < gate || (ray_gap_percent > 0 && $urandom_range(99) < ray_gap_percent)) begin
+      while (stream.position < gate) begin
         ray_valid = 1'b0;
         @(posedge clk);
         #0.1;
@@ -382,9 +379,8 @@ module dpt_tb;
         taken = ray_ready === 1'b1;
         if (rst_n !== 1'b1)
           low_edges++;
-      end while (!taken && low_edges < 2);
+      end while (!taken && low_edges < 6);
       if (!taken) begin
-        ray_aborted = 1'b1;
         #0.1;
         break;
       end
@@ -436,6 +432,7 @@ module dpt_tb;
         return;
       end
       index++;
+      skipped++;
     end
     if (index > ray_last_record[ray]) begin
       if (record[50] || !record[51]) begin
@@ -556,6 +553,8 @@ module dpt_tb;
   logic last_leaf_ready = 1'b0;
   logic [63:0] last_leaf_data;
   bit hit_ready_seen = 1'b0;
+  longint ray_cycles [$];
+  logic [3:0] offered_in_reset = 4'b0000;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -565,31 +564,28 @@ module dpt_tb;
       $finish;
     end
 
-    // No handshake while a reset port is low
+    // Ready and valid outputs are gated from the moment a reset port falls
     if (cycle > 2 && rst_n !== 1'b1) begin
-      if (ray_valid === 1'b1 && ray_ready !== 1'b0)
-        fail("ray_ready not low while rst_n is low");
-      if (hit_valid === 1'b1 && hit_ready !== 1'b0)
-        fail("hit_ready not low while rst_n is low");
-      if (leaf_ready === 1'b1 && leaf_valid !== 1'b0)
-        fail("leaf_valid not low while rst_n is low");
-      if (disp_tvalid === 1'b1 && disp_tready !== 1'b0)
-        fail("disp_tready not low while rst_n is low");
+      offered_in_reset <= offered_in_reset | {ray_valid === 1'b1, hit_valid === 1'b1, leaf_ready === 1'b1,
+                                              disp_tvalid === 1'b1};
+      if (ray_ready !== 1'b0 || hit_ready !== 1'b0 || leaf_valid !== 1'b0 || disp_tready !== 1'b0)
+        fail($sformatf("core port not gated while rst_n is low: ray_ready %b hit_ready %b leaf_valid %b%s%b",
+                       ray_ready, hit_ready, leaf_valid, " disp_tready ", disp_tready));
     end
     if (cycle > 2 && cfg_rst_n !== 1'b1) begin
-      if ((csr_awvalid === 1'b1 && csr_awready !== 1'b0) || (csr_wvalid === 1'b1 && csr_wready !== 1'b0) ||
-          (csr_arvalid === 1'b1 && csr_arready !== 1'b0))
-        fail("a register request was taken while cfg_rst_n is low");
-      if ((csr_bready === 1'b1 && csr_bvalid !== 1'b0) || (csr_rready === 1'b1 && csr_rvalid !== 1'b0))
-        fail("a register response was given while cfg_rst_n is low");
+      if ({csr_awready, csr_wready, csr_arready, csr_bvalid, csr_rvalid} !== 5'b00000)
+        fail($sformatf("register port not gated while cfg_rst_n is low: awready %b wready %b arready %b%s%b%s%b",
+                       csr_awready, csr_wready, csr_arready, " bvalid ", csr_bvalid, " rvalid ", csr_rvalid));
     end
 
     // Known control outputs
     if (cycle > 2) begin
       if ($isunknown({ray_ready, hit_ready, leaf_valid, disp_tready, csr_phase}))
-        fail("a core ready, valid or csr_phase output is unknown");
+        fail($sformatf("unknown output: ray_ready %b hit_ready %b leaf_valid %b disp_tready %b csr_phase %b",
+                       ray_ready, hit_ready, leaf_valid, disp_tready, csr_phase));
       if ($isunknown({csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid}))
-        fail("a register ready or valid output is unknown");
+        fail($sformatf("unknown output: csr_awready %b csr_wready %b csr_bvalid %b csr_arready %b csr_rvalid %b",
+                       csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid));
       if (leaf_valid === 1'b1 && $isunknown(leaf_data))
         fail("leaf_data is unknown while leaf_valid is high");
     end
@@ -615,6 +611,15 @@ module dpt_tb;
     else if (hit_ready_seen)
       fail("hit_ready fell while the core is out of reset");
 
+    // One ray every four cycles at the intake, and one more may wait in front
+    if (rst_n === 1'b1 && ray_valid === 1'b1 && ray_ready === 1'b1) begin
+      ray_cycles.push_back(cycle);
+      while (ray_cycles[0] <= cycle - 32)
+        void'(ray_cycles.pop_front());
+      if (ray_cycles.size() > 9)
+        fail($sformatf("%0d rays taken within 32 cycles", ray_cycles.size()));
+    end
+
     // Records and hits
     if (rst_n === 1'b1 && leaf_valid === 1'b1 && leaf_ready === 1'b1)
       take_record(leaf_data);
@@ -632,7 +637,7 @@ module dpt_tb;
         for (int id = 0; id < 64; id++) begin
           if (owner[id] >= 0 && ordinal[id] == 0)
             check_generation(owner[id], disp_tdata[106:103], disp_tdata[107]);
-          foreach (waiting[id][i])
+          for (int i = 0; i < waiting[id].size(); i++)
             check_generation(waiting[id][i], disp_tdata[106:103], disp_tdata[107]);
         end
       end
@@ -784,75 +789,91 @@ module dpt_tb;
 
   // Core reset alone in mid-traffic
   task automatic test_reset_core();
-    logic [31:0] value;
+    logic [31:0] across;
+    bit read_done;
     int rays_before;
     int ready_edges;
-    logic [11:0] counters [10] = '{LOADED_CYCLES_ADDR, LOADED_STEPS_ADDR, BUILD_CYCLES_ADDR, BUILD_TRIANGLES_ADDR,
-                                   STEPS_ADDR, LEAVES_ADDR, RAYS_ADDR, RESTARTS_ADDR, STATUS_ADDR, ERROR_ADDR};
+    logic [11:0] counters [4] = '{LOADED_CYCLES_ADDR, LOADED_STEPS_ADDR, BUILD_CYCLES_ADDR, BUILD_TRIANGLES_ADDR};
     run_phase(0);
 
     // Traffic: rays with hits in flight and a slow stream
-    stream.gap_percent = 60;
+    stream.gap_percent = 70;
     retire_delay_max = 40;
     start_stream(beat_begin(1), beat_end(1));
     fork
       send_rays(ray_begin(1), ray_end(1));
     join_none
-    wait (rays_accepted >= 16);
-    csr.write(CONTROL_ADDR, 32'h2);
-    wait_cycles(20);
+    while (rays_accepted < 12)
+      @(posedge clk);
     if (!stream.busy)
       fail("the stream finished before the reset, so no triangle is in progress");
     rays_before = rays_accepted - rays_retired;
     if (rays_before == 0)
       fail("no ray in flight at the reset");
-    read_register(STEPS_ADDR, value);
-    if (value == 0)
-      fail("STEPS still 0 before the reset");
 
-    // A register read is going when rst_n falls, and must complete
+    // Beats, rays and hits are offered when rst_n falls, and a register read
+    // is going, which must still complete
+    stream.gap_percent = 0;
+    repeat (16)
+      tester.send({8'h00, 1'b0, 1'b1, 16'h0100, 6'd63});
+    read_done = 1'b0;
     fork
       begin
-        csr.read(ID_ADDR, value);
-        if (csr.lost || value !== ID_VALUE)
-          fail($sformatf("read of ID across the core reset gave 0x%08h", value));
+        csr.read(ID_ADDR, across);
+        read_done = 1'b1;
       end
     join_none
-    wait_cycles(1);
+    while (csr_arvalid !== 1'b1)
+      @(posedge clk);
+    offered_in_reset = 4'b0000;
     drop_core_reset();
     $display("core reset with %0d rays in flight, stream at beat %0d", rays_before, stream.position);
     wait_cycles(12);
+    if (offered_in_reset != 4'b1111)
+      fail($sformatf("not every port was offered a transfer during the reset (ray, hit, leaf, stream: %b)",
+                     offered_in_reset));
+    if (!read_done || csr.lost || across !== ID_VALUE)
+      fail($sformatf("read of ID across the core reset gave 0x%08h (done %0d)", across, read_done));
+    while (!read_done)
+      @(posedge clk);
     flush_rays();
-    stream.gap_percent = 0;
-    expect_register(CONTROL_ADDR, 32'h2, "CONTROL during the core reset");
     expect_register(STEPS_ADDR, 32'h0, "STEPS during the core reset");
     raise_core_reset();
 
-    // First cycle after the release: a ray for a slot that the reset emptied
-    fork
-      send_rays(ray_begin(2), ray_end(2));
-    join_none
+    // From the first cycle after the release, a ray for a slot that the
+    // reset emptied. The stream source was reset, so the slot stays empty.
+    send_rays(ray_begin(2), ray_end(2));
+    wait_quiet();
+    check_phase(2);
+    foreach (counters[i])
+      expect_register(counters[i], 32'h0, $sformatf("register 0x%03h after the core reset", counters[i]));
+    expect_counters(phase_word(2, 2), 0, 1, 0);
+
+    // CONTROL keeps its value through a core reset
+    csr.write(CONTROL_ADDR, 32'h1);
+    drop_core_reset();
+    wait_cycles(20);
+    expect_register(CONTROL_ADDR, 32'h1, "CONTROL during the core reset");
+    raise_core_reset();
+    start_stream(beat_begin(3), beat_end(3));
     ready_edges = 0;
     repeat (64) begin
       @(posedge clk);
-      if (ray_ready === 1'b1)
+      if (disp_tready === 1'b1)
         ready_edges++;
     end
     if (ready_edges != 0)
-      fail("ray_ready rose although RAY_EN was kept at 0 through the core reset");
-    expect_register(CONTROL_ADDR, 32'h2, "CONTROL after the core reset");
-    foreach (counters[i])
-      expect_register(counters[i], 32'h0, $sformatf("register 0x%03h after the core reset", counters[i]));
-    expect_slots(32'h0, 32'h0);
-
+      fail("disp_tready rose although DISP_EN was kept at 0 through the core reset");
+    expect_register(CONTROL_ADDR, 32'h1, "CONTROL after the core reset");
+    expect_register(RAYS_ADDR, 32'h0, "RAYS after the second core reset");
     csr.write(CONTROL_ADDR, CONTROL_DEFAULT);
     wait_quiet();
-    check_phase(2);
+    check_phase(3);
 
-    run_phase(3);
+    // Rebuilt slots, and rays on the ids that were in flight with hits
     run_phase(4);
     check_all_ended(ray_begin(4), ray_end(4));
-    expect_counters(sum_phases(2, 4, 2), sum_phases(2, 4, 3), ray_end(4) - ray_begin(2), sum_phases(2, 4, 4));
+    expect_counters(sum_phases(3, 4, 2), sum_phases(3, 4, 3), ray_end(4) - ray_begin(3), sum_phases(3, 4, 4));
     expect_register(BUILD_TRIANGLES_ADDR, sum_phases(3, 4, 8), "BUILD_TRIANGLES");
   endtask
 
@@ -867,17 +888,22 @@ module dpt_tb;
     fork
       send_rays(ray_begin(1), ray_end(1));
     join_none
-    wait (rays_accepted >= 8);
+    while (rays_accepted < 8)
+      @(posedge clk);
     csr.write(CONTROL_ADDR, 32'h1);
     wait_cycles(20);
     if (!stream.busy)
       fail("the stream finished before the register reset");
 
+    // A sticky bit set before the register reset must survive it
+    tester.send({8'h00, 1'b0, 1'b1, 16'h0100, 6'd63});
+
     // A write is in progress when cfg_rst_n falls, and is lost
     fork
       csr.write(CONTROL_ADDR, 32'h0);
     join_none
-    wait_cycles(1);
+    while (csr_awvalid !== 1'b1)
+      @(posedge clk);
     drop_register_reset();
     handshakes = 0;
     repeat (40) begin
@@ -895,7 +921,7 @@ module dpt_tb;
       fail($sformatf("CONTROL read 0x%08h after the register reset, expected its default", value));
 
     wait_quiet();
-    check_phase(1);
+    check_phase(1, 32'h1 << HIT_IDLE);
     stream.gap_percent = 0;
     run_phase(2);
     check_all_ended(0, ray_total);
@@ -912,7 +938,7 @@ module dpt_tb;
                     sum_phases(0, phase_total - 1, 4));
   endtask
 
-  // Rebuild of a slot with rays of both generations about
+  // Rebuild of a slot with rays of both generations in flight
   task automatic test_rebuild();
     logic [31:0] value;
     int polls;
@@ -921,6 +947,7 @@ module dpt_tb;
     run_phase(0);
 
     // Rays of the first generation, held resident by withheld retires
+    tester.holding = 1'b1;
     send_rays(ray_begin(1), ray_end(1));
     resident = ray_end(1) - ray_begin(1);
     polls = 0;
@@ -956,7 +983,7 @@ module dpt_tb;
     if (value[2 * slot +: 2] != 2'd1)
       fail($sformatf("slot %0d left BUILDING while rays of the old generation were resident", slot));
 
-    tester.release_held();
+    tester.holding = 1'b0;
     wait_quiet();
     check_phase(3, phase_word(2, 5) | phase_word(1, 5));
 
@@ -969,32 +996,43 @@ module dpt_tb;
   // Long leaf_ready stalls
   task automatic test_stall();
     logic [31:0] value;
+    int seen;
     run_phase(0);
 
-    // Everything sent during one long stall
+    // Rays sent into one long stall. The intake may stop taking rays once
+    // the leaf FIFO is full, and one ray may wait in it without its id in use.
     tester.stall = 1'b1;
-    send_rays(ray_begin(1), ray_end(1));
-    wait_cycles(400);
-    expect_register(STATUS_ADDR, ray_end(1) - ray_begin(1), "STATUS ids in use during the stall", 32'h7F);
-    if (records_seen != 0)
+    seen = records_seen;
+    fork
+      send_rays(ray_begin(1), ray_end(1));
+    join_none
+    wait_cycles(500);
+    read_register(STATUS_ADDR, value);
+    if (!(int'(value[6:0]) == rays_accepted - rays_retired ||
+          (value[9] && int'(value[6:0]) == rays_accepted - rays_retired - 1)))
+      fail($sformatf("STATUS shows %0d ids in use during the stall, %0d rays were taken", value[6:0],
+                     rays_accepted - rays_retired));
+    if (records_seen != seen)
       fail("records were taken during the stall");
+    $display("%0d rays taken during the stall", rays_accepted);
     tester.stall = 1'b0;
+    while (rays_accepted < ray_end(1) - ray_begin(1))
+      @(posedge clk);
     wait_quiet();
     check_phase(1);
 
     // Stalls of a few hundred cycles with short openings
+    stalling = 1'b1;
     fork
-      begin
-        while (rays_retired < ray_end(2) - ray_begin(2)) begin
-          tester.stall = 1'b1;
-          wait_cycles(200 + $urandom_range(200));
-          tester.stall = 1'b0;
-          wait_cycles(1 + $urandom_range(12));
-        end
+      while (stalling) begin
+        tester.stall = 1'b1;
+        wait_cycles(150 + $urandom_range(150));
+        tester.stall = 1'b0;
+        wait_cycles(4 + $urandom_range(36));
       end
     join_none
-    flush_rays();
     run_phase(2);
+    stalling = 1'b0;
     tester.stall = 1'b0;
     check_all_ended(0, ray_total);
     read_register(LEAVES_ADDR, value);
@@ -1008,6 +1046,10 @@ module dpt_tb;
     run_phase(0);
     run_phase(1);
     run_phase(2);
+
+    $display("%0d records left out after hits", skipped);
+    if (skipped == 0)
+      fail("no hit removed a record");
 
     // A hit and a retire for an idle id
     tester.send({8'h00, 1'b0, 1'b1, 16'h0100, 6'd63});
@@ -1030,8 +1072,18 @@ module dpt_tb;
 
   // Stream and ray errors
   task automatic test_errors();
-    for (int phase = 0; phase < phase_total; phase++)
+    for (int phase = 0; phase < phase_total - 1; phase++)
       run_phase(phase);
+
+    // An error ray keeps its id until its retire, which is held back a while
+    tester.holding = 1'b1;
+    fork
+      begin
+        wait_cycles(300);
+        tester.holding = 1'b0;
+      end
+    join_none
+    run_phase(phase_total - 1);
     check_all_ended(0, ray_total);
     expect_counters(sum_phases(0, phase_total - 1, 2), sum_phases(0, phase_total - 1, 3), ray_total,
                     sum_phases(0, phase_total - 1, 4));

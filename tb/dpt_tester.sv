@@ -1,13 +1,11 @@
 `timescale 1ns/1ps
 
-// Micro-triangle tester stand-in: leaf sink and hit return
+// Micro-triangle tester stand-in: leaf_ready pattern and hit return
 module dpt_tester (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        csr_phase,
-  input  logic        leaf_valid,
   output logic        leaf_ready,
-  input  logic [63:0] leaf_data,
   output logic        hit_valid,
   input  logic        hit_ready,
   output logic [31:0] hit_data
@@ -26,6 +24,7 @@ module dpt_tester (
   bit stall = 1'b0;
   int reset_edges = 0;
   int current = -1;
+  bit holding = 1'b0;
 
   initial begin
     leaf_ready = 1'b0;
@@ -33,8 +32,8 @@ module dpt_tester (
     hit_data = '0;
   end
 
-  // A phase of 0 or 1 sends the word only in a core cycle in which csr_phase
-  // has that value.
+  // A held word waits while holding is set. A phase of 0 or 1 sends the word
+  // only in a core cycle in which csr_phase has that value.
   function automatic void send(input logic [31:0] data, input int delay = 0, input bit held = 1'b0,
                                input int phase = -1);
     hit_entry_t entry;
@@ -45,11 +44,6 @@ module dpt_tester (
     queue.push_back(entry);
   endfunction
 
-  function automatic void release_held();
-    foreach (queue[i])
-      queue[i].held = 1'b0;
-  endfunction
-
   function automatic bit idle();
     return queue.size() == 0 && !hit_valid;
   endfunction
@@ -58,7 +52,7 @@ module dpt_tester (
   // alternates, so the next cycle has the other value.
   function automatic int pick();
     for (int i = 0; i < queue.size(); i++) begin
-      if (queue[i].held || queue[i].not_before > cycle)
+      if ((queue[i].held && holding) || queue[i].not_before > cycle)
         continue;
       if (queue[i].phase >= 0 && queue[i].phase == int'(csr_phase))
         continue;
@@ -74,11 +68,12 @@ module dpt_tester (
   always @(posedge clk) begin
     cycle <= cycle + 1;
 
-    // Outputs are kept for two edges after the reset falls, then every
-    // queued word is forgotten, as the neighbours are reset with the core.
+    // Outputs are kept for six edges after the reset falls, to show that the
+    // reset gates hit_ready, then every queued word is forgotten, as the
+    // neighbours are reset with the core.
     if (rst_n !== 1'b1) begin
       reset_edges = reset_edges + 1;
-      if (reset_edges >= 2) begin
+      if (reset_edges >= 6) begin
         queue.delete();
         current = -1;
         hit_valid <= 1'b0;

@@ -1,0 +1,1 @@
+create_clock -name core_clk -period 943 [get_ports clk]
