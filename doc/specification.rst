@@ -279,7 +279,11 @@ Rays arrive on ``ray_valid``, ``ray_ready`` and ``ray_data[255:0]``.
      - ignored
 
 The intake takes at most one ray every four cycles. A ray whose id is still in
-use waits at the port, and so does every ray behind it. ``w0 = 8192 - u0 -
+use is taken into the intake's port register and waits there with
+``ray_ready`` low, so every ray behind it waits at the port. A ray's first
+step needs leaf FIFO credit like any other step, so during a long
+``leaf_ready`` stall the intake stops taking rays once the credit is used
+up. ``w0 = 8192 - u0 -
 v0``. A ray with ``u0``, ``v0``, ``w0`` or ``h0`` outside [-16384, 16383]
 gets an error end-of-ray (RAY_RANGE). A ``t_max`` of 0xFFFF is taken as
 0xFFFE.
