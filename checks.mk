@@ -1,0 +1,139 @@
+# Verification checks of dpt, included by the top Makefile after flow/Makefile.inc
+
+include tools/equiv.mk
+include tools/poppy.mk
+
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+RTL_SOURCES ?= $(wildcard rtl/*.sv)
+
+# Equivalence runs must not see the build link, so the folder is taken by its real path.
+CHECKS_BUILD ?= $(or $(realpath build),$(CURDIR)/build)/checks
+
+.PHONY: equiv xcheck xcheck-rtl xcheck-netlist check-vt check-clocks check-clocks-final scan-sim check-selftest
+
+# Slow corner libraries and layout views
+CHECK_MACROS = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
+CHECK_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CHECK_SLOW_LIBS = $(foreach vt,LVT SLVT,$(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(CHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib)
+CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(CHECK_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Netlist of the placed design
+LAYOUT_NETLIST = $(CHECKS_BUILD)/layout/3_place.v
+
+$(LAYOUT_NETLIST): $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	$(call layout_netlist,$(abspath $<),$@)
+
+# Kit cell models for netlist simulation
+# The kit models only RVT, so the L and SL cells are renamed copies, outside the repository. Cells with
+# a model of our own in tb/cells are left out of the copies.
+OWN_CELLS = $(basename $(notdir $(wildcard tb/cells/*.sv)))
+KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+	$(PLATFORM_DIR)/verilog/stdcell/empty.v
+CELL_MODELS = $(CHECKS_BUILD)/cells/asap7_L.v $(CHECKS_BUILD)/cells/asap7_SL.v
+
+$(CHECKS_BUILD)/cells/asap7_%.v: $(KIT_MODELS) $(wildcard tb/cells/*.sv)
+	mkdir -p $(@D)
+	cat $(KIT_MODELS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' \
+		| awk -v own=" $(OWN_CELLS) " '$$1 == "module" { name = $$2; sub(/[(;].*/, "", name); \
+			skip = index(own, " " name " ") > 0 } !skip { print } $$1 == "endmodule" { skip = 0 }' > $@
+
+# Exit status of a simulation and its closing PASS line: $(call sim_verdict,WORD,LOG)
+sim_verdict = status=$$?; grep -h "$(1)" $(2) | tail -20; test $$status -eq 0 && grep -q "^$(1) PASS" $(2)
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_BUILD = $(CHECKS_BUILD)/equiv
+EQUIV_TOP = dpt
+EQUIV_RTL = $(RTL_SOURCES)
+EQUIV_PARAMETERS = CLIP_LANES=$(CLIP_LANES)
+EQUIV_NETLIST = $(LAYOUT_NETLIST)
+EQUIV_STAGES = $(SYNTH_BUILD)/stages
+EQUIV_LIBERTY = $(CHECK_SLOW_LIBS)
+EQUIV_CLOCKS = clk
+EQUIV_CONSTANTS = scan_en=0
+EQUIV_SCAN_OUTPUTS = scan_out
+EQUIV_BUDGET_S = 600
+EQUIV_THREADS = 4
+
+equiv: $(EQUIV_NETLIST) $(EQUIV_RTL)
+	$(equiv_run)
+
+# Unknown control outputs after reset, in the RTL and in the synthesized netlist
+XCHECK_BUILD = $(CHECKS_BUILD)/xcheck
+XCHECK_SOURCES = $(wildcard rtl/macros/*.sv) $(wildcard tb/cells/*.sv) $(RTL_SOURCES)
+XCHECK_NETLIST = $(NETLIST)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' $(XCHECK_SOURCES) tb/xcheck_tb.sv > $(XCHECK_BUILD)/rtl.f
+	$(call sim_run,$(XCHECK_BUILD)/rtl.f,xcheck_tb,$(call sim_parameter,CLIP_LANES,$(CLIP_LANES))) \
+		> $(XCHECK_BUILD)/rtl.log 2>&1; $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/rtl.log)
+
+xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
+	mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' $(CELL_MODELS) $(wildcard tb/cells/*.sv) $(wildcard rtl/macros/*.sv) $(XCHECK_NETLIST) \
+		tb/xcheck_tb.sv > $(XCHECK_BUILD)/netlist.f
+	$(call sim_run,$(XCHECK_BUILD)/netlist.f,xcheck_tb,$(SIM_NETLIST_OPTIONS) $(call sim_define,NETLIST)) \
+		> $(XCHECK_BUILD)/netlist.log 2>&1; $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/netlist.log)
+
+# Vt mix of the placed design
+VT_DESIGN = $(FLOW_RESULTS)/3_place.def
+MAX_SLVT_PERCENT = 28
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+
+check-vt: $(VT_DESIGN)
+	$(PYTHON) scripts/check_vt.py $(VT_DESIGN) --max-slvt $(MAX_SLVT_PERCENT)
+
+# Register clock skew and insertion delay after the clock tree, at the slow corner
+# check-clocks-final judges the routed layout with its extracted parasitics.
+CLOCK_BUILD = $(CHECKS_BUILD)/clocks
+CLOCK_DEF = $(FLOW_RESULTS)/4_cts.def
+CLOCK_SPEF =
+CLOCK_SDC = flow/constraints/dpt_func.sdc
+CLOCK_LEFS = $(CHECK_LEFS)
+CLOCK_LIBS = $(CHECK_SLOW_LIBS)
+# Without extracted wires, clock nets are estimated on M5, as in the tree's own hooks.
+CLOCK_WIRE_LAYER = M5
+MAX_SKEW_PS = 30
+MAX_INSERTION_PS = 300
+
+check-clocks-final: CLOCK_DEF = $(FLOW_RESULTS)/6_final.def
+check-clocks-final: CLOCK_SPEF = $(FLOW_RESULTS)/6_final.spef
+
+check-clocks check-clocks-final:
+	mkdir -p $(CLOCK_BUILD)
+	@CHECK_DEF="$(CLOCK_DEF)" CHECK_SPEF="$(CLOCK_SPEF)" CHECK_SDC="$(CLOCK_SDC)" CHECK_LEFS="$(CLOCK_LEFS)" \
+	CHECK_LIBS="$(CLOCK_LIBS)" CHECK_RC="$(if $(CLOCK_SPEF),,$(PLATFORM_DIR)/setRC.tcl)" CHECK_CLOCK_LAYER=$(CLOCK_WIRE_LAYER) \
+	CHECK_REPORT=$(CLOCK_BUILD)/latency.tsv MAX_SKEW_PS=$(MAX_SKEW_PS) MAX_INSERTION_PS=$(MAX_INSERTION_PS) \
+	openroad -exit -no_init -no_splash scripts/check_clocks.tcl > $(CLOCK_BUILD)/check_clocks.log 2>&1; \
+		status=$$?; grep -h "^check_clocks" $(CLOCK_BUILD)/check_clocks.log; exit $$status
+
+# Shift through every scan chain of the placed netlist
+SCAN_BUILD = $(CHECKS_BUILD)/scan
+SCAN_NETLIST = $(LAYOUT_NETLIST)
+SCAN_CHAINS = $(FLOW_RESULTS)/scan_chains.tsv
+SCAN_MODELS = $(wildcard rtl/macros/*.sv)
+
+$(FLOW_RESULTS)/scan_chains.tsv: $(FLOW_RESULTS)/3_place.odb
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	mkdir -p $(SCAN_BUILD)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --include $(SCAN_BUILD)/scan_chains.svh
+	printf '%s\n' $(CELL_MODELS) $(wildcard tb/cells/*.sv) $(SCAN_MODELS) $(SCAN_NETLIST) tb/scan_tb.sv \
+		> $(SCAN_BUILD)/scan.f
+	$(call sim_run,$(SCAN_BUILD)/scan.f,scan_tb,$(SIM_NETLIST_OPTIONS) $(call sim_include,$(SCAN_BUILD))) \
+		> $(SCAN_BUILD)/scan.log 2>&1; $(call sim_verdict,SCAN,$(SCAN_BUILD)/scan.log)
+
+# Each check on small inputs, sound and faulty
+check-selftest:
+	$(PYTHON) -m pytest -q tests/test_checks.py
