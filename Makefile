@@ -10,6 +10,7 @@ SIGNOFF_OUT = build/signoff
 all: place
 
 include flow/Makefile.inc
+include checks.mk
 
 # Reference model and its exact-intersection check
 model-test:
@@ -19,16 +20,16 @@ model-test:
 cases:
 	$(PYTHON) tests/make_cases.py
 
-# Function checks on the RTL: design rules, testbench and mutants
+# Function checks on the RTL: design rules, testbench, goals, coverage and mutants
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,goals --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,goals,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # Everything that CI runs on a landing
-ci: model-test function check-floorplan equiv early
+ci: model-test xcheck function check-floorplan check-vt scan-sim equiv early
 
 clean:
 	rm -rf build/flow build/signoff
