@@ -4,3 +4,4 @@ SYNTH_RUN = gatesyn $(SYNTH_SCRIPT)
 SYNTH_SUMMARY = grep -E "FLOW-04[0-6]"
 LAYOUT_EXE = /usr/local/bin/laypnr
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+FLOW_TOOL_VARS += ROUTE_OVERFLOW_TCL=$(CURDIR)/tools/route_overflow.tcl
