@@ -44,4 +44,24 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SOURCE)/scripts/global_place_post.tcl
+export SCAN_STITCH_TCL = $(FLOW_SOURCE)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/scripts/detail_place_post.tcl
+
+# Clock tree
+# Timing is repaired in the tree's own hook, after the SDC is read again, so that port budgets follow
+# the tree.
+export PRE_CTS_TCL = $(FLOW_SOURCE)/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SOURCE)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/scripts/global_route_post.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SOURCE)/scripts/detail_route_pre.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SOURCE)/scripts/detail_route_post.tcl
+export POST_FILLCELL_TCL = $(FLOW_SOURCE)/scripts/fillcell_post.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SOURCE)/scripts/final_report_pre.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SOURCE)/scripts/final_report_post.tcl

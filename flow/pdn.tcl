@@ -33,7 +33,10 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique 
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 1.08 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid macros -layer M8 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# A stack across the whole 0.8 um M8 strap leaves M6 pads 0.8 um tall, over the deck's 0.64 um limit
+# (M6.W.2). Four rows of cuts keep them under 0.3 um.
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 # M8 to M9 cuts at the default pitch break the spacing rule of the GDS merge.
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}

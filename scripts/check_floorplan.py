@@ -303,10 +303,16 @@ def check_scan(report, design, cells):
                 driver[net] = (inst, pin)
 
     def source_of(net):
-        # repair buffers and inverter pairs may stand between a flop and the next scan input
+        # repair buffers, inverter pairs and lockup latches may stand between a flop and the next scan input
         found = driver.get(net)
-        while found and found[0] in components and components[found[0]]["master"].startswith(("BUF", "INV", "CKINV", "HB")):
-            found = driver.get(net_of.get((found[0], "A")))
+        while found and found[0] in components:
+            master = components[found[0]]["master"]
+            if master.startswith(("BUF", "INV", "CKINV", "HB")):
+                found = driver.get(net_of.get((found[0], "A")))
+            elif master.startswith(("DLL", "DHL")):
+                found = driver.get(net_of.get((found[0], "D")))
+            else:
+                break
         return found
 
     source = {inst: source_of(net_of.get((inst, "SI"))) for inst in scan}

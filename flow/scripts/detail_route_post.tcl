@@ -1,0 +1,2 @@
+# Routed DEF, before fill
+write_def $::env(RESULTS_DIR)/5_2_route.def

@@ -1,0 +1,2 @@
+# Routed and filled DEF
+write_def $::env(RESULTS_DIR)/5_route.def
