@@ -361,16 +361,23 @@ module dpt_tb;
   // the block's flops.
   task automatic send_rays(int first, int last);
     int low_edges;
+    int gate_edges;
     int id;
     int gate;
     bit taken;
     low_edges = 0;
     for (int ray = first; ray < last; ray++) begin
       gate = int'(control[ray][47:32]);
-      while (stream.position < gate) begin
+      gate_edges = 0;
+      while (stream.position < gate && gate_edges < 20000) begin
         ray_valid = 1'b0;
         @(posedge clk);
+        gate_edges++;
         #0.1;
+      end
+      if (stream.position < gate) begin
+        fail($sformatf("the stream stopped at beat %0d, ray %0d waits for beat %0d", stream.position, ray, gate));
+        break;
       end
       ray_valid = 1'b1;
       ray_data = rays[ray];
@@ -555,6 +562,10 @@ module dpt_tb;
   bit hit_ready_seen = 1'b0;
   longint ray_cycles [$];
   logic [3:0] offered_in_reset = 4'b0000;
+  logic last_csr_phase;
+  int both_low_edges = 0;
+  int restart_edges = 0;
+  bit divider_stopped = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -577,6 +588,34 @@ module dpt_tb;
         fail($sformatf("register port not gated while cfg_rst_n is low: awready %b wready %b arready %b%s%b%s%b",
                        csr_awready, csr_wready, csr_arready, " bvalid ", csr_bvalid, " rvalid ", csr_rvalid));
     end
+
+    // csr_phase alternates while either reset port is high. Once both are
+    // low it is low from the second edge on, and after they rise it starts
+    // again within six edges.
+    if (cycle > 3) begin
+      if (rst_n !== 1'b1 && cfg_rst_n !== 1'b1) begin
+        both_low_edges++;
+        divider_stopped = 1'b1;
+        if (both_low_edges >= 2 && csr_phase !== 1'b0)
+          fail($sformatf("csr_phase is %b %0d edges after both resets fell", csr_phase, both_low_edges));
+      end
+      else begin
+        both_low_edges = 0;
+        if (!divider_stopped) begin
+          if (csr_phase === last_csr_phase)
+            fail($sformatf("csr_phase stayed %b for two cycles", csr_phase));
+        end
+        else if (csr_phase === 1'b1) begin
+          divider_stopped = 1'b0;
+          restart_edges = 0;
+        end
+        else if (++restart_edges > 6) begin
+          fail("csr_phase did not start again after the resets rose");
+          divider_stopped = 1'b0;
+        end
+      end
+    end
+    last_csr_phase = csr_phase;
 
     // Known control outputs
     if (cycle > 2) begin
@@ -924,9 +963,34 @@ module dpt_tb;
     check_phase(1, 32'h1 << HIT_IDLE);
     stream.gap_percent = 0;
     run_phase(2);
-    check_all_ended(0, ray_total);
-    expect_counters(sum_phases(0, 2, 2), sum_phases(0, 2, 3), ray_total, sum_phases(0, 2, 4));
+    check_all_ended(0, ray_end(2));
+    expect_counters(sum_phases(0, 2, 2), sum_phases(0, 2, 3), ray_end(2), sum_phases(0, 2, 4));
     expect_register(BUILD_TRIANGLES_ADDR, sum_phases(0, 2, 8), "BUILD_TRIANGLES");
+
+    // Both resets together, falling once in each phase of the register
+    // clock. The csr_phase monitor checks that the divider stops and starts.
+    csr.write(CONTROL_ADDR, 32'h1);
+    for (int phase = 0; phase < 2; phase++) begin
+      do
+        @(posedge clk);
+      while (csr_phase !== 1'(phase ^ 1));
+      #(period_ns * 0.3);
+      if (csr_phase !== 1'(phase))
+        fail("csr_phase did not alternate before both resets fell");
+      rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      wait_cycles(12);
+      flush_rays();
+      raise_register_reset();
+      raise_core_reset();
+      wait_cycles(8);
+    end
+    expect_register(CONTROL_ADDR, CONTROL_DEFAULT, "CONTROL after both resets");
+    expect_slots(32'h0, 32'h0);
+    expect_counters(0, 0, 0, 0);
+    run_phase(3);
+    check_all_ended(ray_begin(3), ray_end(3));
+    expect_counters(phase_word(3, 2), phase_word(3, 3), ray_end(3) - ray_begin(3), phase_word(3, 4));
   endtask
 
   // Stack overflow and restart
@@ -944,6 +1008,8 @@ module dpt_tb;
     int polls;
     int slot;
     int resident;
+    int position;
+    int retired;
     run_phase(0);
 
     // Rays of the first generation, held resident by withheld retires
@@ -983,14 +1049,35 @@ module dpt_tb;
     if (value[2 * slot +: 2] != 2'd1)
       fail($sformatf("slot %0d left BUILDING while rays of the old generation were resident", slot));
 
+    // All but three of the old rays retire, and the build still waits
+    position = stream.position;
+    retired = rays_retired;
+    tester.releases = resident - 3;
+    polls = 0;
+    while (rays_retired < retired + resident - 3 && polls < 2000) begin
+      @(posedge clk);
+      polls++;
+    end
+    if (rays_retired != retired + resident - 3)
+      fail($sformatf("%0d of %0d released retires arrived", rays_retired - retired, resident - 3));
+    wait_cycles(60);
+    read_register(SLOT_STATE_ADDR, value);
+    if (value[2 * slot +: 2] != 2'd1 || stream.position != position)
+      fail($sformatf("slot %0d went on building with three old rays resident (state %0d, %0d more beats)", slot,
+                     value[2 * slot +: 2], stream.position - position));
+
     tester.holding = 1'b0;
+    tester.releases = 0;
     wait_quiet();
     check_phase(3, phase_word(2, 5) | phase_word(1, 5));
 
-    // The first generation value is used again
-    run_phase(4);
+    // The first generation value is used again, then every slot is built,
+    // used and rebuilt
+    for (int phase = 4; phase < phase_total; phase++)
+      run_phase(phase);
     check_all_ended(0, ray_total);
-    expect_counters(sum_phases(0, 4, 2), sum_phases(0, 4, 3), ray_total, sum_phases(0, 4, 4));
+    expect_counters(sum_phases(0, phase_total - 1, 2), sum_phases(0, phase_total - 1, 3), ray_total,
+                    sum_phases(0, phase_total - 1, 4));
   endtask
 
   // Long leaf_ready stalls

@@ -25,6 +25,7 @@ module dpt_tester (
   int reset_edges = 0;
   int current = -1;
   bit holding = 1'b0;
+  int releases = 0;
 
   initial begin
     leaf_ready = 1'b0;
@@ -32,8 +33,9 @@ module dpt_tester (
     hit_data = '0;
   end
 
-  // A held word waits while holding is set. A phase of 0 or 1 sends the word
-  // only in a core cycle in which csr_phase has that value.
+  // A held word waits while holding is set, except for as many as releases
+  // allows. A phase of 0 or 1 sends the word only in a core cycle in which
+  // csr_phase has that value.
   function automatic void send(input logic [31:0] data, input int delay = 0, input bit held = 1'b0,
                                input int phase = -1);
     hit_entry_t entry;
@@ -52,7 +54,7 @@ module dpt_tester (
   // alternates, so the next cycle has the other value.
   function automatic int pick();
     for (int i = 0; i < queue.size(); i++) begin
-      if ((queue[i].held && holding) || queue[i].not_before > cycle)
+      if ((queue[i].held && holding && releases == 0) || queue[i].not_before > cycle)
         continue;
       if (queue[i].phase >= 0 && queue[i].phase == int'(csr_phase))
         continue;
@@ -88,6 +90,8 @@ module dpt_tester (
       if (current < 0) begin
         current = pick();
         if (current >= 0) begin
+          if (queue[current].held && holding)
+            releases = releases - 1;
           hit_valid <= 1'b1;
           hit_data <= queue[current].data;
         end

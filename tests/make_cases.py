@@ -314,6 +314,13 @@ def reset_cfg():
     for n in range(16):
         case.ray(2, 1, *busy_ray(case, 2, 1, 10, 6))
     case.end_phase()
+
+    # After both resets together
+    case.core_reset()
+    case.triangle(5, 1, 3, rough_field(403, 1000, 300, 250))
+    for n in range(8):
+        case.ray(5, 1, *busy_ray(case, 5, 1, 6, 6))
+    case.end_phase()
     return case
 
 
@@ -365,6 +372,28 @@ def overflow():
     if restarts < 8 or ties == 0:
         raise SystemExit("overflow case has too few restarts or no tie")
     case.end_phase()
+
+    # Overflowing rays on ids 0 to 15, then on the same ids in reverse, so
+    # that each id restarts twice at different times. With this many in
+    # flight most steps wait in the ray table, so the restart records pass
+    # through the rows of their ids.
+    count = 0
+    while count < 32:
+        corner = case.random.randrange(3)
+        scale = case.random.uniform(0.8, 2.0)
+        start = (vertices[corner][0] + case.random.uniform(-0.02, 0.02),
+                 vertices[corner][1] + case.random.uniform(-0.02, 0.02))
+        end = (start[0] + (middles[corner][0] - vertices[corner][0]) * scale,
+               start[1] + (middles[corner][1] - vertices[corner][1]) * scale)
+        u0, v0, h0, du, dv, _ = segment(start, end, 0.5, 0.5)
+        h0 += case.random.randint(-300, 300)
+        dh = case.random.randint(-60, 60)
+        slot, gen = case.random.choice(((0, 0), (1, 1)))
+        tmin = case.random.choice((0, 17, 40, 100))
+        if case.trace(slot, gen, u0, v0, h0, du, dv, dh, tmin)[3]:
+            case.ray(slot, gen, u0, v0, h0, du, dv, dh, tmin, ray_id=count if count < 16 else 31 - count)
+            count += 1
+    case.end_phase()
     return case
 
 
@@ -394,6 +423,19 @@ def rebuild():
     for _ in range(8):
         case.ray(3, 0, *busy_ray(case, 3, 0, 8))
     case.ray(3, 1, *busy_ray(case, 3, 0, 8))
+    case.end_phase()
+
+    # Every slot at level 1 with three rays close together, then rebuilt. A
+    # resident count that does not come back to zero holds its rebuild.
+    for slot in range(model.SLOTS):
+        case.triangle(slot, 1, 1, rough_field(610 + slot, 1000, 300, 250))
+    for slot in range(model.SLOTS):
+        for _ in range(3):
+            case.ray(slot, 1, *busy_ray(case, slot, 1, 1))
+    case.end_phase()
+    for slot in range(model.SLOTS):
+        case.triangle(slot, 0, 1, rough_field(630 + slot, 1000, 300, 250))
+        case.ray(slot, 0, *busy_ray(case, slot, 0, 1))
     case.end_phase()
     return case
 
@@ -437,8 +479,13 @@ def hits():
     case.triangle(1, 1, 4, rough_field(801, 1000, 300, 250))
     case.end_phase()
 
-    # A closer hit on one ray must not cull the next ray on the same id
+    # A closer hit on one ray must not cull the next ray on the same id. The
+    # second ray of a pair reaches the port while the first still sits in an
+    # intake buffer. A single ray between pairs moves the first of the next
+    # pair on by three buffers, so the four pairs start in all four buffers.
     for pair in range(4):
+        if pair:
+            case.ray(0, 0, *busy_ray(case, 0, 0, 4))
         ray_id = 40 + pair
         while True:
             first = busy_ray(case, 0, 0, 8)
