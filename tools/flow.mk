@@ -5,3 +5,5 @@ SYNTH_SUMMARY = grep -E "FLOW-04[0-6]"
 LAYOUT_EXE = /usr/local/bin/laypnr
 FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 FLOW_TOOL_VARS += ROUTE_OVERFLOW_TCL=$(CURDIR)/tools/route_overflow.tcl
+# Tree skew bound of the place-and-route tool, reserve for routing included (run a3 in runs/)
+export CTS_TOOL_ARGS = -max_skew 15
