@@ -53,7 +53,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/scripts/detail_place_post.tcl
 export PRE_CTS_TCL = $(FLOW_SOURCE)/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SOURCE)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# SLVT tree buffers: 35 to 40 ps less insertion delay than LVT ones, which leaves room under the plan's
+# 300 ps for the tree to be balanced to a tighter skew. CTS_ARGS replaces the flow's own flags, so
+# it names the buffers again; the tool's skew bound (CTS_TOOL_ARGS) is set in tools/flow.mk.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN = 5
 
 # Routing
