@@ -4,8 +4,9 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/dpt.toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci test model-test cases function early signoff clean
+.PHONY: all ci test model-test cases function early signoff signoff-record own-checks clean
 
 all: place
 
@@ -22,11 +23,21 @@ cases:
 
 # Function checks on the RTL: design rules, testbench, goals, coverage and mutants
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,goals,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,goals,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
+
+# The project's own checks on the layout
+own-checks: check-floorplan check-vt check-clocks-final scan-sim xcheck equiv
+
+# Whole sign-off of the routed design; signoff-record also renews runs/signoff.csv
+signoff: gds own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+
+signoff-record: gds own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full
 
 # Everything that CI runs on a landing
 ci: model-test xcheck function check-floorplan check-vt scan-sim equiv early

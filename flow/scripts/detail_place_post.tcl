@@ -1,3 +1,10 @@
+# Setup repair at placement, so that placed timing is judged after the long nets of the spread
+# clip array are buffered; the flow itself repairs timing only once the tree stands.
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
 # Placed timing at the slow corner, and the placed DEF
 write_def $::env(RESULTS_DIR)/3_place.def
 
