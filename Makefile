@@ -30,7 +30,7 @@ early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # The project's own checks on the layout
-own-checks: check-floorplan check-vt check-clocks-final scan-sim xcheck equiv
+own-checks: check-floorplan check-vt check-vt-final check-clocks-final scan-sim xcheck equiv
 
 # Whole sign-off of the routed design; signoff-record also renews runs/signoff.csv
 signoff: gds own-checks

@@ -11,7 +11,7 @@ RTL_SOURCES ?= $(wildcard rtl/*.sv)
 # Equivalence runs must not see the build link, so the folder is taken by its real path.
 CHECKS_BUILD ?= $(or $(realpath build),$(CURDIR)/build)/checks
 
-.PHONY: equiv xcheck xcheck-rtl xcheck-netlist check-vt check-clocks check-clocks-final scan-sim check-selftest
+.PHONY: equiv xcheck xcheck-rtl xcheck-netlist check-vt check-vt-final check-clocks check-clocks-final scan-sim check-selftest
 
 # Slow corner libraries and layout views
 CHECK_MACROS = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
@@ -93,6 +93,10 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
 
 check-vt: $(VT_DESIGN)
 	$(PYTHON) scripts/check_vt.py $(VT_DESIGN) --max-slvt $(MAX_SLVT_PERCENT)
+
+# The same on the routed design, with the clock tree and repair cells
+check-vt-final: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON) scripts/check_vt.py $< --max-slvt $(MAX_SLVT_PERCENT)
 
 # Register clock skew and insertion delay after the clock tree, at the slow corner
 # check-clocks-final judges the routed layout with its extracted parasitics.

@@ -132,7 +132,10 @@ pins keep their order and move down with the edge.
 Hand-off views
 --------------
 
-The Makefile builds these views for each revision from the routed database.
+``make views`` builds these views from the routed database into
+``build/views/`` under the revision's name. The timing models are written one
+corner at a time, from the functional constraints without their input driving
+cell, so that the parent's own drivers are not counted twice.
 
 .. list-table::
    :header-rows: 1
@@ -173,13 +176,13 @@ run record in runs/.
    * - Figure
      - Run record
    * - Outline, cell count and utilization of revision A
-     - The first full pass of revision A
+     - Run records "Revision A at the freeze outline" and "RTL freeze"
    * - IR drop per rail and block power
-     - The sign-off run of revision A
+     - Run record "Sign-off of revision A"
    * - Clock insertion delay and skew
-     - The clock-tree stage of the first full pass
+     - Run record "Revision A at the freeze outline"
    * - Pin coordinates and layers
-     - The sign-off run of each revision
+     - Run record "Revision A at the freeze outline" for revision A
    * - Outline, utilization and pin positions of revision B against
        revision A
      - The sign-off run of revision B
