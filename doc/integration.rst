@@ -82,8 +82,10 @@ and M2 cell rails at every crossing. The block's signals use M1 to M7, so
 the parent should not route across the block.
 
 For the static IR-drop analysis each rail is fed from bumps on a 50 um pitch.
-Each bump is modelled as the points of its 16 um pad on the M9 straps beneath
-it. This model stands for the parent's bump array, and the parent should
+The VDD bumps form a square grid centred on the die, and the VSS bumps the
+same grid shifted by 25 um east and north. Each bump is modelled as three
+points, 6 um apart north to south, on every M9 strap of its net under its
+16 um pad (``make bumps`` writes them into the sign-off configuration). This model stands for the parent's bump array, and the parent should
 place its bumps, or the straps of its own grid, over the block on that pitch
 or finer.
 

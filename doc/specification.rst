@@ -794,6 +794,13 @@ area. At 50% the cells need 14,000 um2 of free area, so the core is
 about 125 um wide and 201 um tall. The outline will be set from the measured
 cell area of the first full pass, and it is frozen at RTL freeze.
 
+The estimate was low. At RTL freeze, with two clip lanes, synthesis gives
+58,632 cells with 14,449 registers, and the scan netlist holds 10,072 um2
+of standard cells. At 50% that needs 20,144 um2 of free area. The core is
+139.104 um wide and 225.18 um tall (31,323 um2), which gives 20,160 um2 of
+free area once the rows are whole, and the die with its 2.16 um margin is
+143.424 x 229.5 um (1.60:1).
+
 Hold buffers and clock-tree cells are counted on a line of their own, in
 cells and in area, because the scan-inserted netlist does not have them. Hold
 buffers go on the scan paths and at the 1,462 SRAM inputs that are not
@@ -878,8 +885,15 @@ The power grid has these layers:
 
 * M1 and M2 rails along the cell rows
 * M9 vertical straps, joined to the rails by via stacks at every crossing
-* M8 horizontal straps that join the M9 straps into a mesh
-* a macro grid over each macro from its M4 supply pins up to M9
+* M8 horizontal straps that join the M9 straps into a mesh: over the rows a
+  0.144 um strap above each rail, on the rail's own net, and over the macros
+  0.8 um straps
+* a macro grid over each macro from its M4 supply pins through M5 straps at
+  a 2.7 um pitch up to M8 and M9
+
+An M8 strap wider than one rail would cover rails of the other net and block
+their stacks to M9, so the straps over the rows are kept as narrow as the
+rail pitch allows.
 
 M2 and M8 both run horizontally, so only a vertical top layer crosses every
 rail, which is why the rails are stacked to M9 and not to M8. M1 to M7 carry

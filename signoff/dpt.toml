@@ -1,5 +1,5 @@
 # Sign-off configuration of level dpt (revision A; revision B by -D revision=b)
-include = "signoff/dpt.limits.toml"
+include = ["signoff/dpt.limits.toml", "signoff/dpt.bumps.toml"]
 design = "design.json"
 name = "dpt-$revision"
 
