@@ -1002,6 +1002,36 @@ module dpt_tb;
                     sum_phases(0, phase_total - 1, 4));
   endtask
 
+  // Phases streamed back to back while their rays run. A ray for a slot
+  // that its phase builds must be back before the next phase, which uses
+  // the slot's generation values again.
+  task automatic run_bursts(int first, int last);
+    logic [15:0] built;
+    longint start;
+    for (int phase = first; phase < last; phase++) begin
+      built = '0;
+      for (int beat = beat_begin(phase); beat < beat_end(phase); beat++)
+        built[stream.beats[beat][106:103]] = 1'b1;
+      start_stream(beat_begin(phase), beat_end(phase));
+      send_rays(ray_begin(phase), ray_end(phase));
+      start = cycle;
+      for (int ray = ray_begin(phase); ray < ray_end(phase); ray++) begin
+        if (!built[rays[ray][9:6]])
+          continue;
+        while ((accept_cycle[ray] < 0 || end_cycle[ray] < accept_cycle[ray]) && cycle - start < 4000)
+          @(posedge clk);
+      end
+      if (cycle - start >= 4000) begin
+        fail($sformatf("rays of burst phase %0d did not end", phase));
+        break;
+      end
+      while (stream.busy)
+        @(posedge clk);
+    end
+    wait_quiet();
+    check_phase(last - 1);
+  endtask
+
   // Rebuild of a slot with rays of both generations in flight
   task automatic test_rebuild();
     logic [31:0] value;
@@ -1072,9 +1102,10 @@ module dpt_tb;
     check_phase(3, phase_word(2, 5) | phase_word(1, 5));
 
     // The first generation value is used again, then every slot is built,
-    // used and rebuilt
-    for (int phase = 4; phase < phase_total; phase++)
+    // used and rebuilt, and the roots of bank 3 are rebuilt in bursts
+    for (int phase = 4; phase < 8; phase++)
       run_phase(phase);
+    run_bursts(8, phase_total);
     check_all_ended(0, ray_total);
     expect_counters(sum_phases(0, phase_total - 1, 2), sum_phases(0, phase_total - 1, 3), ray_total,
                     sum_phases(0, phase_total - 1, 4));

@@ -21,6 +21,7 @@ STATE_CODES = {model.EMPTY: 0, model.BUILDING: 1, model.READY: 2, model.FAILED: 
 RAY_IDS = 60
 ONE = 8192
 T_ONE = 1024
+BURSTS = 16
 
 
 def fixed(value):
@@ -437,7 +438,36 @@ def rebuild():
         case.triangle(slot, 0, 1, rough_field(630 + slot, 1000, 300, 250))
         case.ray(slot, 0, *busy_ray(case, slot, 0, 1))
     case.end_phase()
+
+    # Root rebuilds in bursts under load. Long rays on slots 0 to 2 keep the
+    # banks busy while slots 3, 7 and 11, whose roots share bank 3, are built
+    # twice in a row, first low and then high. Both root words of a slot wait
+    # in the bank's write buffer together, so a ray of the second generation
+    # sees the low word if the writes land out of order.
+    for slot in range(3):
+        case.triangle(slot, 1, 4, rough_field(650 + slot, 1000, 300, 250))
+    case.end_phase()
+    for burst in range(BURSTS):
+        start = len(case.beats)
+        for slot in (3, 7, 11):
+            case.triangle(slot, 1, 1, rough_field(1200 + 32 * burst + slot, 150, 60, 40))
+            case.triangle(slot, 0, 1, rough_field(1216 + 32 * burst + slot, 1700, 150, 100))
+        for _ in range(4):
+            slot = case.random.randrange(3)
+            case.ray(slot, 1, *busy_ray(case, slot, 1, 24), gate=start)
+        for slot in (3, 7, 11):
+            case.ray(slot, 0, *high_ray(case, slot, 0))
+        case.end_phase()
     return case
+
+
+def high_ray(case, slot, gen):
+    """A ray near the top of the height range with at least one leaf."""
+    while True:
+        shape = busy_ray(case, slot, gen, 1, h_low=0.75, h_high=0.9)
+        records = case.trace(slot, gen, *shape)[1]
+        if any((record >> 50) & 1 for record in records):
+            return shape
 
 
 def stall():
