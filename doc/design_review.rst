@@ -5,10 +5,12 @@ The block plan was reviewed before design work by reviewers who had no part
 in it and worked from the requirements and the plan alone. Each finding below
 comes with a case that fails, and each fix is now part of the LAUDATION-DPT
 specification. Findings R1 to R11 and the bank-mapping point come from that
-first review. A later review of the specification added C1 to C6.
+first review. C1 to C6 come from a second reading of the plan against the
+requirements.
 
-Testbench runs are named by their ``+test=`` argument. The status column is
-filled in as the runs are made.
+Testbench runs are named by their ``+test=`` argument. A finding is closed
+when every run or check that covers it passes in the whole sign-off of
+revision A (run record "Sign-off of revision A") and the fix is in the frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ filled in as the runs are made.
        and valid outputs. A transaction in flight when ``cfg_rst_n`` falls is
        lost, and the master is reset with it.
      - ``reset_core``, ``reset_cfg``
-     - open
+     - closed: ``reset_core`` and ``reset_cfg`` pass, also on both netlists
    * - R2
      - A core reset on its own left ids in flight at the tester and slots
        that the stream source would not resend. The intake could hang, or a
@@ -40,7 +42,7 @@ filled in as the runs are made.
        tester and stream source share it. Hits for ids not in use are
        dropped with HIT_IDLE.
      - ``reset_core``
-     - open
+     - closed: ``reset_core`` passes
    * - R3
      - Only leaf-parent steps reserved leaf FIFO entries. A ray that missed
        at the root while ``leaf_ready`` was low had no room for its
@@ -51,7 +53,7 @@ filled in as the runs are made.
        queue is empty and no restart is pending. The end-of-ray flag rides
        on the last leaf.
      - ``stall``
-     - open
+     - closed: ``stall`` passes
    * - R4
      - A beat for slot 12 to 15 wrapped into slot 0's rows, a short stream
        left upper words stale, an out-of-order stream could not be folded,
@@ -61,7 +63,7 @@ filled in as the runs are made.
        FAILED with a sticky error. Rays for an empty, failed or invalid slot
        get an error end-of-ray at once.
      - ``errors``
-     - open
+     - closed: ``errors`` passes
    * - R5
      - A ray accepted for slot 3 just before the first beat of a new
        triangle for slot 3 could traverse a mix of the two pyramids, and a
@@ -71,7 +73,7 @@ filled in as the runs are made.
        its slot check, which wins against the builder's start in the same
        cycle, and a stale generation is rejected.
      - ``rebuild``
-     - open
+     - closed: ``rebuild`` passes
    * - R6
      - The ``t_max`` row of a reused id still held the previous ray's hit,
        so the new ray culled its own hits.
@@ -80,7 +82,7 @@ filled in as the runs are made.
        flop per ray selects the regfile value. A hit to the row being read
        in the same cycle is forwarded.
      - ``hits``
-     - open
+     - closed: ``hits`` passes
    * - R7
      - Counters and sticky bits on ``cfg_clk`` saw events in alternate core
        cycles only, so at two lanes the throughput ratio read 0 or 2.0.
@@ -88,7 +90,7 @@ filled in as the runs are made.
      - Counters and sticky bits are ``core_clk`` flops beside their events.
        The register unit reads them and sends clear pulses.
      - ``workload``, ``csr``
-     - open
+     - closed: ``workload`` and ``csr`` pass, and the throughput goal reads 1.0
    * - R8
      - At two or three lanes the second pass moved select and next-address
        a cycle later, for a ten-cycle loop against the limit of nine. Three
@@ -99,7 +101,7 @@ filled in as the runs are made.
        for the second pass at two lanes.
      - ``latency``, cell counts at synthesis and placement at four and at
        two lanes
-     - open
+     - closed: step latency 9 cycles at two lanes; counts in the run record "First synthesis and placement of the RTL"
    * - R9
      - M2 rails were stacked up to horizontal M8 straps, which lie over a
        few rails only, so most rails were unconnected. The IR estimate also
@@ -109,7 +111,7 @@ filled in as the runs are made.
        and M8 joins them into a mesh. The estimate includes about 19 mW of
        cells, and each bump is modelled over its 16 um pad.
      - sign-off grid and IR checks of the first full pass
-     - open
+     - open: the grid check passes, but fed from the bump array the drop is 2.1% on VDD and 3.6% on VSS at the cells, and more at the macros' nodes (run record "Sign-off of revision A")
    * - R10
      - About 1,462 SRAM inputs with 55 ps of hold after derating, and the
        scan paths, needed roughly 9,800 hold buffers that were in neither
@@ -121,7 +123,7 @@ filled in as the runs are made.
        count.
      - cell counts at synthesis, placement, and after the clock tree and
        hold repair
-     - open
+     - closed: 58,632 cells at synthesis, 63,778 placed, 70,797 after the tree and hold repair (run record "Revision A at the freeze outline")
    * - R11
      - Utilization counted macro halos as free area, so 50% was really 63%
        of the placeable area, and revision B would have started near 72%.
@@ -130,7 +132,7 @@ filled in as the runs are made.
        blockage. The core grew to about 25,200 um2 (125 x 201 um), and the
        revision B strip to about 11 um.
      - floorplan check
-     - open
+     - closed: the floorplan check passes at 51.7% placed; the core is 139.104 x 225.18 um (31,323 um2)
    * - Bank map
      - With bank = (node + slot) mod 4, the four words completed by a
        triangle's last beat (nodes 84, 20, 4 and 0) fell in one bank, which
@@ -138,7 +140,7 @@ filled in as the runs are made.
      - low
      - The bank number also adds the node's depth.
      - model unit tests, ``workload``
-     - open
+     - closed: model tests and ``workload`` pass
    * - C1
      - A slot could become READY while its root word still sat in a write
        buffer behind bank reads, so the first ray of the slot read a stale
@@ -147,7 +149,7 @@ filled in as the runs are made.
      - A slot becomes READY only after its last word has been written, with
        no write for it left in the builder or the buffers.
      - ``rebuild``, ``workload``
-     - open
+     - closed: ``rebuild`` and ``workload`` pass
    * - C2
      - After an overflow, the restart root step admitted every child whose
        entry was not earlier than the recorded time. With tied entry times
@@ -157,7 +159,7 @@ filled in as the runs are made.
      - The restart root step admits only the dropped child, so a ray
        overflows at most once. The RTL asserts this.
      - ``overflow``, model unit tests, exact-intersection check
-     - open
+     - closed: ``overflow`` and the model tests pass
    * - C3
      - A corner child was clipped to its midline only, so the node's exit
        was lost and rays were traced through leaves outside the node.
@@ -166,7 +168,7 @@ filled in as the runs are made.
        Their crossings come from the midline products plus or minus the
        reciprocal shifted by the depth, with no extra multiplier.
      - exact-intersection check, model unit tests, ``levels``
-     - open
+     - closed: ``levels``, the exact-intersection check and the model tests pass
    * - C4
      - A register reset asserted asynchronously into flops that drive core
        logic, so core flops could capture a value that changed between
@@ -177,7 +179,7 @@ filled in as the runs are made.
        asserts and releases on clock edges. The core domain works the same
        way.
      - ``reset_cfg``, ``reset_core``
-     - open
+     - closed: ``reset_cfg`` and ``reset_core`` pass
    * - C5
      - A ray held up at the transform unit across two rebuilds of its slot
        carried the same 1-bit generation as the newest triangle and was
@@ -187,7 +189,7 @@ filled in as the runs are made.
        after every ray of its earlier use has passed the intake's slot
        check. The testbench asserts the rule.
      - ``rebuild``
-     - open
+     - closed: ``rebuild`` passes with the rule asserted
    * - C6
      - It was not defined whether an error end-of-ray holds its id. If the
        block freed the id while the tester also retired it, the retire could
@@ -197,7 +199,7 @@ filled in as the runs are made.
        retired, and the tester sends exactly one retire for each end-of-ray
        record.
      - ``errors``
-     - open
+     - closed: ``errors`` passes
 
 Model unit tests and the exact-intersection check are tests of the reference
 model. The cell counts, grid and IR checks and the floorplan check are flow

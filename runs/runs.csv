@@ -16,3 +16,16 @@ a1-grt,global route,2,70946,11187,53.1,16.5,0,6.0,0,,route_a1.rst
 a1-route,detailed route,2,70946,11187,53.1,,,,,0,route_a1.rst
 a1-final,final (extracted),2,70946,11187,53.1,23.6,0,4.5,,0,route_a1.rst
 a2-final,final (extracted),2,70807,11184,53.1,20.3,0,4.6,0,0,signoff_a1.rst
+a3-lvt-tree,final (extracted),2,,,,13.9,0,4.3,0,0,route_a3.rst
+a3-lvt-bound20,final (extracted),2,,,,24.1,0,5.7,0,,route_a3.rst
+a3-slvt-tree,final (extracted),2,,,,27.7,0,5.4,0,,route_a3.rst
+a3-noplacerepair-place,placement,2,64561,10446,51.8,-73.1,-2853.0,,,,route_a3.rst
+a3-noplacerepair,final (extracted),2,71888,11210,55.6,24.7,0,4.9,0,0,route_a3.rst
+a3-synth,synthesis,2,58632,,,,,,,,route_a3.rst
+a3-floorplan,floorplan (scan netlist),2,59090,10072,50.0,,,,,,route_a3.rst
+a3-place-firstgrid,placement,2,63778,10431,51.7,19.3,0,,,,route_a3.rst
+a3-final-firstgrid,final (extracted),2,70797,11117,55.1,32.3,0,4.3,0,0,route_a3.rst
+a3-grid-m8rails,final (extracted),2,70797,11117,55.1,32.0,0,4.7,0,0,route_a3.rst
+a3-grid-m5,final (extracted),2,,,,37.3,0,5.1,0,0,route_a3.rst
+a3-place,placement,2,63754,10433,51.8,18.5,0,,,,route_a3.rst
+a3-final,final (extracted),2,70840,11151,55.3,24.5,0,5.0,0,0,route_a3.rst
