@@ -139,13 +139,17 @@ flow run with the named grid:
    * - and 1.6 um M9 and macro M8 straps
      - 37.1 / 15.0
      - 55.0 / 25.5
+   * - and rail copies run into the macro M8 straps of their net
+     - 37.1 / 15.0
+     - 54.4 / 24.8
 
 The grid builder refuses M8 over the rows, since a wide strap of one net covers rails of the other
 and blocks their stacks to M9. A strap as narrow as one rail blocks nothing, so the hook after the
 grid copies every rail segment to M8 on its own net. The worst node in each run is the one on which
 the analysis puts a queue or ``t_max`` regfile's whole current, at the macro's centre. It stays 20 to
 35 mV above the grid around it whatever the macro grid is, while the cells improve with each change.
-The last grid is kept. Its VSS drop is still over 3% at the cells south of the queue regfiles, which
+Joining the rail copies to the macros' own M8 straps moved the macro nodes by under 1 mV, so that
+change was not kept, and the grid before it is the one in the layout. Its VSS drop is still over 3% at the cells south of the queue regfiles, which
 are 25 um or more from the nearest VSS bump row, so the IR drop stays open.
 
 The layout
