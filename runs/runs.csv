@@ -29,3 +29,4 @@ a3-grid-m8rails,final (extracted),2,70797,11117,55.1,32.0,0,4.7,0,0,route_a3.rst
 a3-grid-m5,final (extracted),2,,,,37.3,0,5.1,0,0,route_a3.rst
 a3-place,placement,2,63754,10433,51.8,18.5,0,,,,route_a3.rst
 a3-final,final (extracted),2,70840,11151,55.3,24.5,0,5.0,0,0,route_a3.rst
+a3-grid-macrojoin (not kept),final (extracted),2,,,,24.6,0,5.0,0,0,route_a3.rst
