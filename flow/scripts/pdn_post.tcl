@@ -12,6 +12,7 @@ set m9 [$tech findLayer M9]
 set dbu [$block getDbUnitsPerMicron]
 set half_width [expr {round(0.072 * $dbu)}]
 set pull_back [expr {round(0.3 * $dbu)}]
+set end_gap [expr {round(0.1 * $dbu)}]
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -34,6 +35,14 @@ foreach net_name {VDD VSS} {
     lassign $rail x_low x_high y
     set x_low [expr {$x_low + $pull_back}]
     set x_high [expr {$x_high - $pull_back}]
+
+    # An end inside an M9 strap of the net would leave a jog of a few nm against the stack's M8 pad
+    # there (M8.L.1), so such an end stops at the strap's edge.
+    foreach strap $straps {
+      lassign $strap strap_low strap_high
+      if {$x_high > $strap_low && $x_high < $strap_high} { set x_high [expr {$strap_low - $end_gap}] }
+      if {$x_low > $strap_low && $x_low < $strap_high} { set x_low [expr {$strap_high + $end_gap}] }
+    }
     set crosses 0
     foreach strap $straps {
       if {[lindex $strap 0] >= $x_low && [lindex $strap 1] <= $x_high} { set crosses 1; break }
