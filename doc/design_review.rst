@@ -111,7 +111,7 @@ revision A (run record "Sign-off of revision A") and the fix is in the frozen RT
        and M8 joins them into a mesh. The estimate includes about 19 mW of
        cells, and each bump is modelled over its 16 um pad.
      - sign-off grid and IR checks of the first full pass
-     - open: the grid check passes, but fed from the bump array the drop is 2.1% on VDD and 3.6% on VSS at the cells, and more at the macros' nodes (run record "Sign-off of revision A")
+     - open: the grid check passes, but fed from the bump array the drop is 2.2% on VDD and 3.7% on VSS at the cells, and more at the macros' nodes (run record "Sign-off of revision A")
    * - R10
      - About 1,462 SRAM inputs with 55 ps of hold after derating, and the
        scan paths, needed roughly 9,800 hold buffers that were in neither

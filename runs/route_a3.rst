@@ -152,6 +152,12 @@ Joining the rail copies to the macros' own M8 straps moved the macro nodes by un
 change was not kept, and the grid before it is the one in the layout. Its VSS drop is still over 3% at the cells south of the queue regfiles, which
 are 25 um or more from the nearest VSS bump row, so the IR drop stays open.
 
+A second sample of DRC windows (``signoff run --only drc --seed 2``) then found 102 markers of
+M8.L.1, the 40 nm minimum feature length, along bank 3's west side. A rail strap that ended inside a
+1.6 um M9 strap of its net left an 8 nm jog against the M8 pad of that crossing's via stack. Such ends
+now stop 0.1 um before the M9 strap, which drops 60 short VSS straps that no longer cross one, and both
+samples pass.
+
 The layout
 ----------
 

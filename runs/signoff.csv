@@ -16,8 +16,8 @@ dpt-a,hold_slack_ns,0.004533
 dpt-a,max_delays_ns,4.4715
 dpt-a,node_step_rate,1
 dpt-a,period_ns,0.943
-dpt-a,power_mw,90.4721
-dpt-a,setup_slack_ns,0.03071
+dpt-a,power_mw,90.4708
+dpt-a,setup_slack_ns,0.030654
 dpt-a,synth_cells,58622
 dpt-a,timed_endpoints,60408
 dpt-a,wire_length_um,518144
