@@ -200,7 +200,7 @@ no violation. The project's checks on this layout (``make own-checks``) all pass
    check_vt: PASS, SLVT 6.5% of 63754 cells, limit 28%
    check_vt: PASS, SLVT 3.1% of 70840 cells, limit 28%
    check_clocks: cfg_clk PASS, 89 registers, latency 272.8 to 275.4 ps (mean 274.6), skew 2.6 ps (limit 30), insertion 275.4 ps (limit 300)
-   check_clocks: core_clk PASS, 14361 registers, latency 264.2 to 282.6 ps (mean 271.8), skew 18.4 ps (limit 30), insertion 282.6 ps (limit 300)
+   check_clocks: core_clk PASS, 14361 registers, latency 264.1 to 282.6 ps (mean 271.7), skew 18.5 ps (limit 30), insertion 282.6 ps (limit 300)
    SCAN PASS: 16 chains, up to 903 flops, 64 bits checked on each
    XCHECK PASS: 400 cycles after reset with no unknown control output
 
