@@ -71,8 +71,8 @@ the VSS rail stays open on its own account.
 Not checked
 -----------
 
-DRC ran on 69 of the die's 345 windows, and a second sample of 69 (``--seed 2``) passed on the same
-layout. The 36,094 markers of the 16 rules that stock blocks also
+DRC ran on 69 of the die's 345 windows, and three more samples of 69
+(``--only drc --seed 2``, 3 and 4) passed on the same layout. The 36,094 markers of the 16 rules that stock blocks also
 break were not judged. The SRAMs are black boxes in LVS and DRC, and their timing and power come from
 typical-only views, so every path through them, the power and the IR drop are estimates. The block is
 flat, so there is no hierarchy to time flat. Scan chains are not traced by the sign-off; the project's
