@@ -113,3 +113,8 @@ max = 65
 [[goal]]
 figure = "bench_step_latency"
 max = 9
+
+# outline fixed at RTL freeze: 143.424 x 229.5 um die, 50% starting utilization of the free area
+[[goal]]
+figure = "die_area_um2"
+max = 32916
