@@ -4,15 +4,19 @@
 
 foreach lef $::env(VIEW_LEFS) { read_lef $lef }
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
-read_db $::env(VIEW_DB)
+if {[file extension $::env(VIEW_DB)] eq ".def"} {
+  read_def $::env(VIEW_DB)
+} else {
+  read_db $::env(VIEW_DB)
+}
 
 # The SDC is read without set_driving_cell, which the model would add to every arc from an input.
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
+if {$::env(VIEW_SPEF) ne ""} { read_spef $::env(VIEW_SPEF) }
 set_propagated_clock [all_clocks]
-set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name dpt_$::env(VIEW_CORNER) $::env(VIEW_DIR)/dpt_$::env(VIEW_CORNER).lib
+set model $::env(VIEW_MODEL)
+write_timing_model -library_name [file rootname [file tail $model]] $model
 
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
