@@ -1,0 +1,133 @@
+"""The views read-back passes the views of a small block and fails each faulty copy of them."""
+
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "views"
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import check_views  # noqa: E402
+
+BLOCK = {"VIEW_TOP": "view_case", "VIEW_DESIGN": CASE / "view_case.def", "VIEW_PARASITICS": "",
+         "FUNC_SDC": CASE / "view_case.sdc", "VIEW_MODES": CASE / "view_case.sdc", "VIEW_MACROS": "",
+         "VIEW_CHECK_FILES": "view_case.v"}
+
+
+def make(*targets, **variables):
+    command = ["make", "--no-print-directory", *targets]
+    command += [f"{name}={value}" for name, value in {**BLOCK, **variables}.items()]
+    return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+
+
+@pytest.fixture(scope="module")
+def views(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("views")
+    result = make(f"{folder}/view_case_slow.lib", f"{folder}/view_case_fast.lib", VIEW_DIR=folder)
+    assert result.returncode == 0, result.stdout + result.stderr
+    shutil.copy(CASE / "view_case.v", folder)
+    shutil.copy(CASE / "view_case.sdc", folder)
+    return folder
+
+
+def faulty_copy(views, tmp_path, name, change):
+    folder = tmp_path / "views"
+    shutil.copytree(views, folder)
+    path = folder / name
+    text = path.read_text()
+    changed = change(text)
+    assert changed != text
+    path.write_text(changed)
+    return folder
+
+
+def check(folder):
+    result = make("views-check", VIEW_DIR=folder, VIEW_CHECK_NEEDS="", VIEW_CHECK_ALLOW="",
+                  VIEW_CHECK_DIR=folder / "check")
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_sound_views_pass(views):
+    status, output = check(views)
+    assert status == 0, output
+    assert "check_views: PASS, 20 port figures at fast and slow within 1 ps" in output
+    assert "LEF: power pin VDD, {'M9': 1} shapes" in output
+
+
+def test_lef_without_a_pin_fails(views, tmp_path):
+    folder = faulty_copy(views, tmp_path, "view_case.lef",
+                         lambda text: re.sub(r"  PIN in_b\[1\]\n.*?  END in_b\[1\]\n", "", text, flags=re.S))
+    status, output = check(folder)
+    assert status != 0
+    assert "LEF: pin in_b[1] missing" in output
+
+
+def test_lef_with_a_moved_pin_fails(views, tmp_path):
+    folder = faulty_copy(views, tmp_path, "view_case.lef",
+                         lambda text: text.replace("RECT  0 5.004 0.084 5.028", "RECT  0 6.004 0.084 6.028"))
+    status, output = check(folder)
+    assert status != 0
+    assert "LEF: pin in_a at" in output
+
+
+def test_model_with_a_late_setup_arc_fails(views, tmp_path):
+    def later(text):
+        pin = text.index('pin("in_a")')
+        setup = text.index("setup_rising", pin)
+        values = text.index('values("', setup) + len('values("')
+        first = re.match(r"-?[\d.]+", text[values:]).group(0)
+        return text[:values] + f"{float(first) + 20:.2f}" + text[values + len(first):]
+
+    folder = faulty_copy(views, tmp_path, "view_case_slow.lib", later)
+    status, output = check(folder)
+    assert status != 0
+    assert re.search(r"timing slow: in_a max slack .* \(-20\.\d+ ps, tolerance 1", output), output
+
+
+def test_model_without_output_arcs_fails(views, tmp_path):
+    def without_arcs(text):
+        start = text.index('pin("out_y")')
+        end = text.index('pin("', start + 1)
+        return text[:start] + re.sub(r"timing\(\) \{.*\n      \}\n", "", text[start:end], flags=re.S) + text[end:]
+
+    folder = faulty_copy(views, tmp_path, "view_case_fast.lib", without_arcs)
+    status, output = check(folder)
+    assert status != 0
+    assert "Liberty fast: out_y has a max path in the block and no rising_edge arc" in output
+
+
+def test_changed_mode_constraints_fail(views, tmp_path):
+    folder = faulty_copy(views, tmp_path, "view_case.sdc", lambda text: text.replace("-max 400", "-max 450"))
+    status, output = check(folder)
+    assert status != 0
+    assert "views: view_case.sdc differs from" in output
+
+
+def test_missing_model_fails(views, tmp_path):
+    folder = tmp_path / "views"
+    shutil.copytree(views, folder)
+    (folder / "view_case_fast.lib").unlink()
+    status, output = check(folder)
+    assert status != 0
+    assert "check_views: FAIL, the model session ended" in output
+
+
+def test_top_constraints_leave_out_the_inside_of_the_block():
+    text = (ROOT / "flow" / "constraints" / "dpt_func.sdc").read_text()
+    flat, _ = check_views.check_constraints(text, top_level=False)
+    top, dropped = check_views.check_constraints(text, top_level=True)
+    for constraints in (flat, top):
+        assert "\nsource " not in constraints
+        assert "set_driving_cell" not in constraints
+        assert "proc at_mean_arrival {clock} { list -clock $::check_clock }" in constraints
+        assert "set ::check_clock core_clk" in constraints
+    assert "create_generated_clock" in flat
+    assert "create_generated_clock" not in top
+    assert "get_pins" not in top and "get_lib_cells" not in top and "$sram_cells" not in top
+    assert "set_timing_derate -late 1.05 -cell_delay" in top
+    assert len(dropped) == 5
