@@ -1,0 +1,315 @@
+Hand-off views of revision A read back
+======================================
+
+We rebuilt revision A in an empty build folder with ``make gds`` on commit ``7c0191e``, wrote the
+views with ``make views`` as of commit ``6c32fec`` and read every view back with ``make views-check``
+as of commit ``bc4683f``. The rebuild is the layout of run
+record "Revision A at the freeze outline": its final report gives +24.49 ps of setup slack at SS and
++5.03 ps of hold at FF, against the recorded +24.5 and +5.0 ps, and the timing model's minimum period
+at SS (918.5 ps) is the 943 ps period less that slack. The read-back passed:
+
+.. code-block:: text
+
+   check_views: netlist: 633 port bits; 5 constraint commands left out at the top
+   check_views: views: 2 mode constraints and 2 other views looked for
+   check_views: LEF: power pin VDD, {'M9': 26} shapes
+   check_views: LEF: ground pin VSS, {'M9': 26} shapes
+   check_views: LEF: 633 signal pins, size 143.424 x 229.500 um, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
+   check_views: Liberty slow: 633 pins, 419 with arcs, clock pins clk
+   check_views: timing slow: cfg_rst_n max differs by +237.27 ps, allowed and not held to the tolerance
+   check_views: timing slow: rst_n max differs by +237.25 ps, allowed and not held to the tolerance
+   check_views: Liberty fast: 633 pins, 419 with arcs, clock pins clk
+   check_views: timing fast: cfg_rst_n max differs by +154.81 ps, allowed and not held to the tolerance
+   check_views: timing fast: rst_n max differs by +154.79 ps, allowed and not held to the tolerance
+   check_views: PASS, 1668 port figures at fast and slow within 1 ps; figures of each port in build/checks/views/a/timing.tsv
+
+What the views hold
+-------------------
+
+The abstract LEF is a ``CLASS BLOCK`` of 143.424 x 229.5 um with 633 signal pins: 358 on M4 along the
+west and east edges and 275 on M5 along the north and south edges, each 0.024 x 0.084 um, on a
+0.24 um pitch within a bus. ``VDD`` and ``VSS`` are pins of their own (``USE POWER`` and
+``USE GROUND``), each made of the 26 M9 straps of its net, 1.6 um wide and running the whole height
+of the core (y 2.12 to 227.38 um). The layout tool writes the obstructions as one rectangle over the
+whole die on every layer that the block uses: M1 to M9 and the four Vt layers. The M9 obstruction
+covers the supply straps too, so the parent can reach them only from above.
+
+Each Liberty model has the 633 ports and the two supply pins. Of the inputs, 302 have setup and hold
+arcs and the two reset ports have a setup (recovery) arc only, because the constraints take their
+hold away. Every output that moves has a late and an early clock-to-output arc. ``clk`` carries the
+minimum pulse width, the minimum period (918.5 ps at SS, 536.3 ps at FF) and the clock insertion
+delay (``max_clock_tree_path`` 275.4 ps at SS and 182.8 ps at FF, rising, at zero input slew). The
+214 ports without arcs are the unread input bits and constant outputs that the sign-off
+configuration lists as allowed, with ``test_mode`` and ``scan_en``, which the functional
+constraints hold at 0. The check found no port with a path in the block and no arc in a model.
+
+The netlist, GDS and SPEF are copies of the final results, and both mode SDCs stand unchanged beside
+them. The models were written from the functional SDC with every ``set_driving_cell`` removed, which
+the make rule now also checks, in one session for each corner.
+
+How the read-back works
+-----------------------
+
+The LEF is read into an empty database with the kit's technology LEF alone. Its pins are held to
+the ports of the netlist view (name and direction) and to the pin shapes of the routed database
+(layer and rectangle), and its size to the routed die.
+
+Each model is timed under a scratch top that instantiates the block from the model alone, and the
+routed block is timed flat from its database and SPEF at the same corner. Both get the block's
+functional constraints with two changes. Every port budget counts from the clock edge at ``clk``,
+because the model knows no register inside, so the hold slacks in the table read about one clock
+insertion delay low. The register ports are constrained on ``core_clk``, because the model has no
+``cfg_clk``. At the top the commands on the block's inside (``cfg_clk``, the SRAM derate) are left
+out. For every port the worst slack of each group is compared, late and early. With the same
+constraints on both sides, a slack difference is the difference in the port's setup, hold or
+clock-to-output figure. A positive difference means the model is the more optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 8 18 18 20
+
+   * - Ports
+     - Figure
+     - Bits
+     - SS: block / model (ps)
+     - FF: block / model (ps)
+     - Largest difference SS, FF (ps)
+   * - ``ray_*``
+     - setup
+     - 140
+     - 453.43 / 453.43
+     - 515.90 / 515.90
+     - -0.01, +0.00
+   * - ``ray_*``
+     - hold
+     - 140
+     - -220.36 / -220.36
+     - -155.28 / -155.28
+     - +0.00, +0.01
+   * - ``ray_*``
+     - clock to output, late
+     - 1
+     - -41.77 / -42.10
+     - 190.99 / 190.81
+     - -0.32, -0.18
+   * - ``ray_*``
+     - clock to output, early
+     - 1
+     - 391.55 / 391.36
+     - 232.08 / 231.99
+     - -0.19, -0.09
+   * - ``hit_*``
+     - setup
+     - 25
+     - 521.97 / 521.97
+     - 518.39 / 518.39
+     - +0.00, +0.00
+   * - ``hit_*``
+     - hold
+     - 25
+     - -220.88 / -220.88
+     - -151.86 / -151.86
+     - -0.01, -0.01
+   * - ``hit_*``
+     - clock to output, late
+     - 1
+     - -129.47 / -129.96
+     - 103.62 / 103.39
+     - -0.49, -0.24
+   * - ``hit_*``
+     - clock to output, early
+     - 1
+     - 475.98 / 475.50
+     - 282.58 / 282.36
+     - -0.47, -0.23
+   * - ``leaf_*``
+     - setup
+     - 1
+     - 453.50 / 453.50
+     - 489.90 / 489.90
+     - +0.00, +0.00
+   * - ``leaf_*``
+     - hold
+     - 1
+     - -224.92 / -224.92
+     - -155.16 / -155.16
+     - +0.00, +0.00
+   * - ``leaf_*``
+     - clock to output, late
+     - 57
+     - -89.76 / -89.87
+     - 148.63 / 148.57
+     - -0.37, -0.16
+   * - ``leaf_*``
+     - clock to output, early
+     - 57
+     - 375.32 / 375.07
+     - 223.83 / 223.65
+     - -0.39, -0.25
+   * - ``disp_*``
+     - setup
+     - 82
+     - 371.61 / 371.61
+     - 498.71 / 498.71
+     - +0.00, +0.00
+   * - ``disp_*``
+     - hold
+     - 82
+     - -209.18 / -209.18
+     - -155.02 / -155.02
+     - +0.01, +0.01
+   * - ``disp_*``
+     - clock to output, late
+     - 1
+     - -12.92 / -13.26
+     - 232.51 / 232.53
+     - -0.34, +0.02
+   * - ``disp_*``
+     - clock to output, early
+     - 1
+     - 398.33 / 397.82
+     - 243.23 / 243.02
+     - -0.51, -0.21
+   * - ``csr_*``
+     - setup
+     - 38
+     - 139.62 / 139.61
+     - 173.74 / 173.74
+     - +0.00, +0.00
+   * - ``csr_*``
+     - hold
+     - 38
+     - -220.19 / -220.20
+     - -150.76 / -150.76
+     - +0.01, +0.00
+   * - ``csr_*``
+     - clock to output, late
+     - 37
+     - -406.42 / -406.53
+     - -162.71 / -162.87
+     - -0.50, -0.22
+   * - ``csr_*``
+     - clock to output, early
+     - 37
+     - 352.86 / 352.71
+     - 207.40 / 207.31
+     - -0.55, -0.24
+   * - ``csr_phase``
+     - clock to output, late
+     - 1
+     - -218.65 / -218.96
+     - -70.99 / -71.02
+     - -0.30, -0.03
+   * - ``csr_phase``
+     - clock to output, early
+     - 1
+     - 319.96 / 319.85
+     - 193.24 / 193.09
+     - -0.11, -0.14
+   * - ``scan_*``
+     - setup
+     - 16
+     - 501.87 / 501.87
+     - 504.04 / 504.04
+     - +0.00, +0.00
+   * - ``scan_*``
+     - hold
+     - 16
+     - -209.90 / -209.90
+     - -142.30 / -142.30
+     - +0.00, +0.00
+   * - ``scan_*``
+     - clock to output, late
+     - 16
+     - -130.68 / -130.82
+     - 103.51 / 103.48
+     - -0.43, -0.20
+   * - ``scan_*``
+     - clock to output, early
+     - 16
+     - 326.84 / 326.60
+     - 193.44 / 193.26
+     - -0.56, -0.27
+   * - ``rst_n``
+     - setup
+     - 1
+     - 405.85 / 643.10
+     - 438.79 / 593.58
+     - +237.25, +154.79
+   * - ``cfg_rst_n``
+     - setup
+     - 1
+     - 455.74 / 693.01
+     - 461.67 / 616.48
+     - +237.27, +154.81
+
+The latest clock-to-output is ``disp_tready`` at 597.92 ps in the block and 598.25 ps in the model
+(SS), and 352.49 and 352.47 ps at FF. The earliest is ``csr_phase`` at 327.96 and 327.85 ps (SS), and
+201.24 and 201.09 ps at FF. The model is the more pessimistic on every output, by at most 0.56 ps.
+
+The reset ports differ by the early clock arrival at the reset synchronizers. Their constraint is a
+half-cycle ``set_max_delay -ignore_clock_latency``, which no model arc can hold, so the model's
+recovery arc counts the 237.26 ps at which ``u_clocking/u_divider_sync/stage_2`` is clocked at SS
+(read from the flat report). These two figures are printed and allowed, with the reason in
+``flow/Makefile.inc``.
+
+Cause and fix
+-------------
+
+The first comparison dropped the OCV derates at the top, on the view that the model holds them.
+The inputs then agreed to 0.01 ps, but every output came out 17 to 28 ps more optimistic in the model.
+The model's setup and hold arcs include the block's 5% derate, while its clock-to-output arcs do
+not. The check now keeps the block's global derates at the top, which is also what the parent does
+with its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs at SS, largest difference (ps)
+     - Without derate at the top
+     - With the 5% derate at the top
+   * - ``leaf_*`` late, early
+     - +27.50, +22.20
+     - -0.37, -0.39
+   * - ``csr_*`` late, early
+     - +26.90, +25.80
+     - -0.50, -0.55
+   * - ``disp_tready`` late, early
+     - +28.15, +20.90
+     - -0.34, -0.51
+   * - ``csr_phase`` late, early
+     - +17.80, +17.10
+     - -0.30, -0.11
+
+Two changes went into the views step. ``flow/scripts/views.tcl`` set a source latency of 0 on every
+clock. That removed the 207 ps from ``clk`` to the ``cfg_clk`` gate from the register clock in that
+session, so the register flops showed 74 ps of clock latency instead of 281 ps at SS. The written
+models were byte for byte the same with and without the line, so it went. The models now depend on
+the final database, and the ``views`` target on the GDS and both mode SDCs.
+
+The check was seen to fail on faulty inputs. On a copy of these views whose LEF lost ``ray_valid``:
+
+.. code-block:: text
+
+   check_views: LEF: 632 signal pins, size 143.424 x 229.500 um, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
+   check_views: LEF: pin ray_valid missing
+   check_views: FAIL, 1 misses; figures of each port in build/checks/views/bad_lef/check/timing.tsv
+
+``tests/test_check_views.py`` writes the views of a small block through the same make rules, sees
+them pass, and sees the check fail on a LEF without a pin, a LEF with a moved pin, a setup arc made
+20 ps later, an output without arcs, a changed mode SDC and a missing model (8 passed). In a first
+draft of that small block, a NAND gate sat right at two inputs, and the model's setup figure there
+was 5.4 ps more pessimistic than the flat timing. In our block every connected input drives a single
+buffer or inverter, and there the two agree to 0.01 ps, so the small block got input buffers too.
+
+Not checked
+-----------
+
+* The GDS and the SPEF were looked for, not read. The netlist was read for its ports only.
+* No model was written for shift mode or for the typical corner. The scan ports have arcs in the
+  functional models, and ``scan_en`` and ``test_mode`` have none.
+* The register interface was compared on ``core_clk`` over one core period. The two-cycle timing
+  that it has at the top (see the integration notes, section Clocks) was not run against the model.
+* Only the layout tool read the views. No parent placed the block, routed to its pins or connected
+  its supply straps, so the obstructions were not tried by a router.
+* The SRAM views have a typical corner only, so every figure through an SRAM is an estimate.
