@@ -7,137 +7,383 @@ micro-triangle tester on the west, the tester's leaf input across a channel
 on the east, the source of displacement heights on the north, and the
 register master on the south. The ports and registers are specified in the
 LAUDATION-DPT interface, and the behaviour behind them in the LAUDATION-DPT
-specification. These notes give what the chip must provide around the block.
+specification. These notes give what the chip must provide around the block
+and what it can take from the block's views. Every figure from the layout
+names the run record that made it.
 
 Neighbours
 ----------
 
-The neighbours must follow these rules.
+In normal operation the transform unit sends rays, the tester returns hits
+and retires, leaf records go to the tester, and the stream source loads
+triangles into slots. The neighbours must follow these rules.
 
+* The tester sends exactly one retire for each end-of-ray record, including
+  records with the error flag. The retire comes with the ray's last hit
+  update or after it, never before. A retire frees the id at once, so an
+  update sent after it is dropped (HIT_IDLE) or, once the id is in use
+  again, lowers ``t_max`` of the next ray with that id. A retire for a ray
+  that has not ended is dropped and sets RETIRE_EARLY (the LAUDATION-DPT
+  specification, section Hits and retire).
+* Every ray must be retired. A ray holds its id and counts as resident in
+  its slot until its retire, and a rebuild of that slot waits, with
+  ``disp_tready`` low, until the slot has no resident ray.
+* A ray whose id is still in use waits at the port and holds up the rays
+  behind it (the LAUDATION-DPT interface, section Requests that meet).
+* Hits only lower ``t_max``.
+* The stream source may reuse a slot's generation value only after every
+  ray sent with the earlier use of that value has passed the intake's slot
+  check. Rays held up in the transform unit count as not yet checked. The
+  block's testbench asserts this rule (the LAUDATION-DPT specification,
+  section Slots and generations).
+* The transform unit sends rays of a new generation only once the stream
+  source has sent the new triangle's first beat and the block has accepted
+  it. A ray checked earlier still sees the old generation and is answered
+  with an error end-of-ray (RAY_STALE).
 * The ray-transform unit, the tester and the stream source share the core
   reset ``rst_n`` with the block. A core reset drops every ray without an
   end-of-ray record and empties every slot, so a neighbour that kept running
   would wait for records that never come, retire ids that are no longer in
   use, or send rays to slots that are gone.
-* The tester sends exactly one retire for each end-of-ray record, after the
-  last hit of that ray or in the same word as that hit. Records with the
-  error flag are retired the same way. A retire that arrives before the ray
-  has ended is dropped and sets RETIRE_EARLY.
-* Hits only lower ``t_max``.
-* The stream source may reuse a slot's generation value only after every ray
-  sent with the earlier use of that value has passed the intake's slot
-  check. Rays held up in the transform unit count as not yet checked.
-* A ray of a new generation that reaches the slot check before the new
-  triangle's first beat has reached the builder still sees the old
-  generation, and is answered with an error end-of-ray (RAY_STALE).
-* A ray whose id is still in use waits at the port and holds up the rays
-  behind it.
-* The AXI4-Lite master runs on the core clock. It uses ``csr_phase`` to act
-  only at the rising edges of ``cfg_clk``, as given in the LAUDATION-DPT
-  interface, section Register clock phase. It must be reset with
+* The AXI4-Lite master runs on the core clock and acts only at the core
+  edges that end a cycle with ``csr_phase`` high (the LAUDATION-DPT
+  interface, section Register clock phase). It must be reset with
   ``cfg_rst_n``, because a transaction in progress when that reset falls is
   lost.
 
-Clocks and resets
------------------
+Clocks
+------
+
+The block has one clock port, ``clk``, and one clock tree behind it. In
+functional mode ``clk`` carries ``core_clk`` at 0.943 ns. The register
+clock ``cfg_clk`` is made inside the block by a clock gate near the root of
+the tree, which passes every other ``core_clk`` pulse. Its enable comes from
+a flop that toggles on every core edge, so ``cfg_clk`` rises with every
+second rising edge of ``core_clk`` and never leaves the block. In shift mode
+``clk`` carries ``scan_clk`` at 10 ns, and ``scan_en`` holds the gate open.
+
+``csr_phase`` is a ``core_clk`` flop output that is high in the core cycle
+that ends on a rising edge of ``cfg_clk``. The AXI4-Lite master changes and
+samples its ``csr_*`` signals only at those edges, so every ``csr_*``
+signal is stable for two core cycles. The timing views know only ``clk``,
+so at the top the register ports (all ``csr_*`` ports except ``csr_phase``)
+must be timed as two-cycle paths on ``core_clk``. With the block placed as
+``u_dpt``:
+
+.. code-block:: tcl
+
+   set csr_pins [get_pins {u_dpt/csr_aw* u_dpt/csr_w* u_dpt/csr_b* u_dpt/csr_ar* u_dpt/csr_r*}]
+   set_multicycle_path -setup 2 -through $csr_pins
+   set_multicycle_path -hold 1 -through $csr_pins
+
+The exception holds only for a master that follows the rule above. Over a
+single core period the register outputs would miss their 755 ps budget by
+about 130 ps at SS, since their clock-to-output is up to 566 ps from the
+clock pin.
+
+The divider stops only while both reset ports are low, and it starts from a
+known phase when they are released. A reset of one domain alone leaves
+``cfg_clk`` and ``csr_phase`` running (the LAUDATION-DPT specification,
+section Resets).
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which was 272.6 ps after ``clk`` at SS in run record "Sign-off
+of revision A". The parent should balance its clock so that its own flops at
+the block's interfaces are clocked together with those registers, that is,
+the clock reaches ``clk`` earlier than those flops by the block's insertion
+delay. The timing views give that delay as the clock tree path of ``clk``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+
+   * - Figure at ``clk``, zero input slew
+     - SS
+     - FF
+   * - Latest clock arrival (``max_clock_tree_path``, rising)
+     - 275.4 ps
+     - 182.8 ps
+   * - Earliest clock arrival (``min_clock_tree_path``, rising)
+     - 164.2 ps
+     - 104.4 ps
+   * - Minimum period
+     - 918.5 ps
+     - 536.3 ps
+
+The figures are from run record "Hand-off views of revision A read back".
+
+Resets
+------
+
+Both reset ports are active low and asynchronous at the pins. Each clears a
+two-flop synchronizer at once and is released on the second clock edge after
+the port rises, and two more flops give the domain's internal reset. The
+ready and valid outputs of the domain are low from the moment its port
+falls until that internal reset has released, no earlier than the fourth
+rising edge of the domain's clock after the port rises. In ``test_mode``
+the synchronizer outputs are held inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
    * - Port
-     - At the boundary
-   * - ``clk``
-     - The core clock, ``core_clk``, with a period of 0.943 ns in functional
-       mode, and ``scan_clk`` at 10 ns in shift mode. One clock tree inside
-       the block starts at this pin.
-   * - ``csr_phase``
-     - A ``core_clk`` output that gives the phase of ``cfg_clk``, the
-       register clock divided by two inside the block. ``cfg_clk`` itself
-       does not leave the block.
+     - What it does alone
    * - ``rst_n``
-     - Core reset, active low. It asserts asynchronously, and the block
-       releases it internally on clock edges. Shared with the transform
-       unit, the tester and the stream source.
+     - Resets the core domain. Every ray is dropped without an end-of-ray
+       record, every id is freed, every slot becomes EMPTY with generation 0,
+       the builder stops, the leaf FIFO is cleared, and the counters and
+       sticky error bits are cleared. CONTROL keeps its value and the
+       registers stay readable. Shared with the transform unit, the tester
+       and the stream source.
    * - ``cfg_rst_n``
-     - Register reset, active low, with the same release. Shared with the
-       AXI4-Lite master.
-   * - ``test_mode``, ``scan_en``
-     - Both low in functional mode. ``scan_en`` also forces the ``cfg_clk``
-       clock gate open.
+     - Resets the register domain. CONTROL returns to 0x00000003 and an
+       AXI4-Lite transaction in progress is lost, while traffic on the ray,
+       hit, leaf and stream ports goes on. Shared with the AXI4-Lite master.
 
-Port budgets are the specification's input and output delays and are listed
-with the ports in the LAUDATION-DPT interface. The parent must deliver its
-signals within them, measured from the mean clock arrival at the block's port
-registers. The planned clock insertion delay is given in the LAUDATION-DPT
-specification, section Clocking, and the measured value is written in the
-Liberty view.
+At power-up both resets are held together, which starts the divider from a
+known phase. The register reset takes effect only once ``cfg_clk`` runs, so
+the block holds its ray and stream enables off until the register domain has
+run once. The full effect of each reset is given in the LAUDATION-DPT
+specification, section Resets, and what the ports show in the LAUDATION-DPT
+interface, section Resets at the ports.
+
+Port budgets and loads
+----------------------
+
+The budget is the external delay that the parent may take, counted from the
+mean clock arrival at the block's port registers: for an input the latest
+arrival after the edge, for an output the time the receiver needs before its
+edge. The minimum external delay is 0 on every port. The block was closed
+with a ``BUFx2_ASAP7_75t_L`` driving every input and the loads below on the
+outputs, which stand in for the parent's wiring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Ports
+     - Clock
+     - Budget
+     - Output load
+     - Remark
+   * - ``ray_*``
+     - ``core_clk``
+     - 380 ps
+     - 5 fF
+     -
+   * - ``hit_*``
+     - ``core_clk``
+     - 470 ps
+     - 5 fF
+     -
+   * - ``leaf_*``
+     - ``core_clk``
+     - 425 ps
+     - 10 fF
+     - across the channel to the tester
+   * - ``disp_*``
+     - ``core_clk``
+     - 330 ps
+     - 5 fF
+     -
+   * - ``csr_*`` except ``csr_phase``
+     - ``cfg_clk``
+     - 755 ps
+     - 5 fF
+     - two core cycles at the top
+   * - ``csr_phase``
+     - ``core_clk``
+     - 755 ps
+     - 5 fF
+     -
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 471.5 ps (half the period)
+     - 5 fF
+     - 4 ns on ``scan_clk`` in shift mode
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - 471.5 ps from the port to the synchronizers
+     -
+     - assertion only, no hold
+
+In shift mode every port has 4 ns, 40% of the 10 ns ``scan_clk`` period.
+The timing views give each input's capacitance (up to 12 fF, on
+``ray_data[118]``) and each output's largest load (23 to 92 fF), which the
+parent's wiring must stay within.
+
+Pins
+----
+
+Every signal pin is 0.024 um wide and 0.084 um deep, on a 0.24 um pitch
+within a bus. West and east pins are on M4, north and south pins on M5.
+Coordinates are from the die's lower left corner, along the edge, and give
+the pin centres of revision A as written in its abstract LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 26 26
+
+   * - Pins
+     - Edge
+     - Layer
+     - Revision A (um)
+     - Order
+   * - ``ray_valid``, ``ray_ready``
+     - west
+     - M4
+     - y 145.596, 145.356
+     -
+   * - ``ray_data[0:255]``
+     - west
+     - M4
+     - y 145.116 to 83.916
+     - bit 0 at the north end
+   * - ``hit_valid``, ``hit_ready``
+     - west
+     - M4
+     - y 81.660, 81.420
+     -
+   * - ``hit_data[0:31]``
+     - west
+     - M4
+     - y 81.180 to 73.740
+     - bit 0 at the north end
+   * - ``leaf_valid``, ``leaf_ready``
+     - east
+     - M4
+     - y 122.556, 122.316
+     -
+   * - ``leaf_data[0:63]``
+     - east
+     - M4
+     - y 122.076 to 106.956
+     - bit 0 at the north end
+   * - ``disp_tvalid``, ``disp_tready``, ``disp_tlast``
+     - north
+     - M5
+     - x 56.124, 56.364, 56.604
+     -
+   * - ``disp_tdata[0:127]``
+     - north
+     - M5
+     - x 56.844 to 87.324
+     - bit 0 at the west end
+   * - ``csr_awaddr``, ``csr_awready``, ``csr_awvalid``, ``csr_wdata``,
+       ``csr_wready``, ``csr_wstrb``, ``csr_wvalid``
+     - south
+     - M5
+     - x 54.540 to 66.780
+     - in this order, bit 0 of each bus at the west end
+   * - ``csr_bready``, ``csr_bresp``, ``csr_bvalid``, ``scan_in``
+     - south
+     - M5
+     - x 67.020 to 71.580
+     - in this order
+   * - ``rst_n``, ``cfg_rst_n``, ``clk``, ``test_mode``, ``scan_en``
+     - south
+     - M5
+     - x 71.820, 72.060, 72.300, 72.540, 72.780
+     -
+   * - ``scan_out``, ``csr_araddr``, ``csr_arready``, ``csr_arvalid``,
+       ``csr_rdata``, ``csr_rready``, ``csr_rresp``, ``csr_rvalid``,
+       ``csr_phase``
+     - south
+     - M5
+     - x 73.020 to 88.860
+     - in this order
+
+The north pins sit on the top edge of the die, at y 229.5 in revision A.
+Revision B moves the north edge down to make room for a larger BVH traversal
+unit (the LAUDATION-DPT specification, section Revision B). West, east and
+south pins keep their coordinates, and north pins keep their order, layer
+and x coordinates and move down with the edge. The strip takes one tenth of
+revision A's free core area, about 14.5 um over the 139.104 um core width if
+no macro stands in it. The revision B column is filled from revision B's
+run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Die (um)
+     - 143.424 x 229.500
+     -
+   * - North pins, y (um)
+     - 229.500
+     -
+   * - North pins, x of ``disp_tvalid`` and ``disp_tdata[127]`` (um)
+     - 56.124, 87.324
+     -
+   * - West, east and south pins
+     - as in the table above
+     -
+   * - Supply straps on M9, y span (um)
+     - about 2.1 to 227.4
+     -
 
 Power
 -----
 
-The block's supply pins are its M9 vertical straps, ``VDD`` and ``VSS``. M8
+The block's supply pins are its M9 vertical straps, 26 for ``VDD`` and 26
+for ``VSS``, each 1.6 um wide and running the height of the core. M8
 horizontal straps join them into a mesh, and via stacks reach down to the M1
-and M2 cell rails at every crossing. The block's signals use M1 to M7, so
-the parent should not route across the block.
+and M2 cell rails at every crossing. The block's signals use M1 to M7, and
+its abstract blocks every layer from M1 to M9 over the whole die, so the
+parent does not route across the block and reaches the straps from above.
 
 For the static IR-drop analysis each rail is fed from bumps on a 50 um pitch.
 The VDD bumps form a square grid centred on the die, and the VSS bumps the
 same grid shifted by 25 um east and north. Each bump is modelled as three
 points, 6 um apart north to south, on every M9 strap of its net under its
-16 um pad (``make bumps`` writes them into the sign-off configuration). This model stands for the parent's bump array, and the parent should
-place its bumps, or the straps of its own grid, over the block on that pitch
-or finer.
+16 um pad (``make bumps`` writes them into the sign-off configuration). The
+parent must place its bumps over the block on that pitch or finer.
 
-The block is flat, so the whole 3% per rail of the specification's IR-drop
-limit is its share, measured from the modelled pads down to the cell rails.
-Any drop in the package or in the parent's metal above the M9 straps is not
-in that figure and adds to it, so the chip's budget must leave room for both.
-
-The estimate of the block's power, which the grid was sized for, is given in
-the LAUDATION-DPT specification, section Sizing.
-
-Pins
-----
+The IR-drop limit of the specification is 3% of the 0.7 V supply per rail,
+21 mV. The block is flat, so the whole of it is the block's share, measured
+from the modelled pads down to the cell rails. Any drop in the package, the
+bumps or the parent's metal above the M9 straps is not in that figure and
+adds to it. The block does not meet its share yet. Run record "Sign-off of
+revision A" gives:
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 10 52
 
-   * - Pins
-     - Edge
-     - Placement
-   * - ``disp_*``
-     - north
-     - Centred on the edge, above the builder.
-   * - ``ray_*``
-     - west
-     - Middle third of the edge, beside the intake.
-   * - ``hit_*``
-     - west
-     - South of the ray pins, beside the ``t_max`` regfile.
-   * - ``leaf_*``
-     - east
-     - Mid-height, beside the leaf FIFO.
-   * - ``csr_*``, ``csr_phase``, ``rst_n``, ``cfg_rst_n``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - south
-     - Beside the registers, clock gate, reset synchronizers and scan ports.
-   * - ``clk``
-     - south
-     - Near the middle of the edge.
+   * - Rail
+     - At the cells
+     - At the regfile nodes
+   * - ``VDD``
+     - 15.1 mV (2.2%)
+     - 37.2 mV (5.3%)
+   * - ``VSS``
+     - 26.0 mV (3.7%)
+     - 55.5 mV (7.9%)
 
-Revision B moves the north edge down to make room for a larger BVH traversal
-unit. West, east and south pins keep their coordinates in revision B. North
-pins keep their order and move down with the edge.
+The regfile nodes carry each regfile's whole current at the macro's centre,
+and that current is five times what the specification assumes, so those
+figures are pessimistic. Until the VSS rail is closed, the parent should
+allow 26 mV on VSS and 15 mV on VDD inside the block at the cells on top of
+its own drop.
+
+On the sign-off's workload test the block draws 90.5 mW, of which 65.2 mW is
+in the ten macros (run record "Sign-off of revision A"). The macro power is
+the Liberty power of the kit's fake SRAM views, which have a typical corner
+only, plus the specification's assumption for each macro, so it is an
+overestimate. The specification's own estimate is about 40 mW, 21 mW of it
+in the macros (the LAUDATION-DPT specification, section Sizing).
 
 Hand-off views
 --------------
 
 ``make views`` builds these views from the routed database into
-``build/views/`` under the revision's name. The timing models are written one
-corner at a time, from the functional constraints without their input driving
-cell, so that the parent's own drivers are not counted twice.
+``build/views/`` under the revision's name (``FLOW_VARIANT``), and
+``make views-check`` reads them back. The timing models are written one
+corner at a time, each in a session of its own, from the functional
+constraints without their input driving cell, so that the parent's own
+drivers are not counted twice.
 
 .. list-table::
    :header-rows: 1
@@ -150,26 +396,52 @@ cell, so that the parent's own drivers are not counted twice.
        layout for the SRAM macros, so they appear as empty cells under their
        macro names, to be replaced by the chip's memories.
    * - LEF
-     - The abstract: outline, signal pins, M9 supply pins and obstructions.
+     - The abstract: outline, 633 signal pins, ``VDD`` and ``VSS`` as pins
+       made of their M9 straps, and obstructions over the whole die on M1 to
+       M9 and the Vt layers.
    * - Liberty
-     - Timing of the ports at the slow and fast corners, and the clock
-       insertion delay.
+     - A timing model of the functional mode at the slow and the fast
+       corner: setup and hold of every input that reaches a register,
+       clock-to-output of every output that moves, the clock tree path,
+       minimum period and pulse width of ``clk``.
    * - Netlist
      - The routed Verilog netlist, with scan chains.
    * - SPEF
      - Parasitics extracted from the routed layout.
    * - SDC
      - The constraints by mode, functional and shift, with the clocks
-       ``core_clk``, ``cfg_clk`` and ``scan_clk`` and the port budgets.
+       ``core_clk``, ``cfg_clk`` and ``scan_clk`` and the port budgets. They
+       source the sign-off's port budget procedures, which place each budget
+       at the mean register clock arrival.
 
-The SRAM timing views of the kit have a typical corner only, so every timing
-figure inside the block that passes through an SRAM is an estimate.
+The read-back timed each model under a scratch top against the routed
+block's own timing at the same corner and found every port within 0.6 ps,
+except the reset ports (run record "Hand-off views of revision A read
+back"). Using the models at the top takes three rules.
+
+* Apply the parent's OCV derate to the block's cell as well. The setup and
+  hold arcs already hold the block's 5% derate, but the clock-to-output arcs
+  hold none, and without the derate they read up to 28 ps early at SS.
+* Time the register ports over two core cycles, as given under Clocks.
+* The reset ports have a recovery arc against ``clk`` that counts the clock
+  latency of the reset synchronizers (237 ps at SS), where the block's own
+  budget ignores that latency. Their figures at the top are looser than the
+  block's by that much.
+
+The models cover the functional mode only. ``test_mode`` and ``scan_en``
+have no arcs, because the constraints hold them at 0. There is no model of
+shift mode. The scan ports' arcs in the functional models describe the same
+paths, and the netlist, SPEF and shift SDC give the block flat. Ports that
+the block never reads or that it drives with a constant have no arcs
+either. They are listed in the sign-off configuration.
+
+What is an estimate: the SRAM views of the kit have a typical corner only,
+so every timing figure inside the block that passes through an SRAM, the
+block's power and its IR drop are estimates. The SRAM cells get twice the
+cell derate in the constraints for that reason.
 
 Figures from the layout
 -----------------------
-
-The figures that depend on the layout are not copied here. Each comes from a
-run record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -178,13 +450,13 @@ run record in runs/.
    * - Figure
      - Run record
    * - Outline, cell count and utilization of revision A
-     - Run records "Revision A at the freeze outline" and "RTL freeze"
-   * - IR drop per rail and block power
-     - Run record "Sign-off of revision A"
+     - "Revision A at the freeze outline" and "RTL freeze"
+   * - Timing, IR drop and block power
+     - "Sign-off of revision A"
    * - Clock insertion delay and skew
-     - Run record "Revision A at the freeze outline"
-   * - Pin coordinates and layers
-     - Run record "Revision A at the freeze outline" for revision A
+     - "Revision A at the freeze outline" and "Sign-off of revision A"
+   * - Pin coordinates, layers, supply pins and the views' timing
+     - "Hand-off views of revision A read back"
    * - Outline, utilization and pin positions of revision B against
        revision A
-     - The sign-off run of revision B
+     - The run record of revision B

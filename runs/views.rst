@@ -308,8 +308,11 @@ Not checked
 * The GDS and the SPEF were looked for, not read. The netlist was read for its ports only.
 * No model was written for shift mode or for the typical corner. The scan ports have arcs in the
   functional models, and ``scan_en`` and ``test_mode`` have none.
-* The register interface was compared on ``core_clk`` over one core period. The two-cycle timing
-  that it has at the top (see the integration notes, section Clocks) was not run against the model.
+* The register interface was compared on ``core_clk`` over one core period. The two-cycle
+  exceptions that the integration notes, section Clocks, give for the top were only tried on the
+  slow model under the scratch top: they take 106 pins, move the setup slack of ``csr_rdata[12]``
+  by one core period (from -401.80 to +541.20 ps in the check's frame) and leave hold and
+  ``csr_phase`` as they were. They were not compared with the block's own ``cfg_clk`` timing.
 * Only the layout tool read the views. No parent placed the block, routed to its pins or connected
   its supply straps, so the obstructions were not tried by a router.
 * The SRAM views have a typical corner only, so every figure through an SRAM is an estimate.
