@@ -221,6 +221,48 @@ def check_files(views, modes, others, misses, notes):
     notes.append(f"views: {len(modes)} mode constraints and {len(others)} other views looked for")
 
 
+def pin_edges(size, shapes):
+    """Edge of each pin whose shape touches the outline."""
+    edges = {}
+    for name, boxes in shapes.items():
+        layer, x1, y1, x2, y2 = boxes[0]
+        if y2 >= size[1] - 0.0005:
+            edges[name] = "north"
+        elif y1 <= 0.0005:
+            edges[name] = "south"
+        elif x1 <= 0.0005:
+            edges[name] = "west"
+        elif x2 >= size[0] - 0.0005:
+            edges[name] = "east"
+    return edges
+
+
+def check_reference(lef_dump, reference_dump, misses, notes):
+    """Pins against an earlier revision: west, east and south pins stay, north pins move with the edge."""
+    size, pins, shapes, _ = read_shapes(lef_dump)
+    reference_size, reference_pins, reference_shapes, _ = read_shapes(reference_dump)
+    if abs(size[0] - reference_size[0]) > 0.0005:
+        misses.append(f"reference: width {size[0]:.3f} um, the reference has {reference_size[0]:.3f} um")
+    shift = size[1] - reference_size[1]
+    edges = pin_edges(reference_size, reference_shapes)
+    moved = Counter()
+    for name, pin in reference_pins.items():
+        if pin["use"] != "SIGNAL":
+            continue
+        if name not in edges:
+            misses.append(f"reference: pin {name} is on no edge of the reference")
+            continue
+        offset = shift if edges[name] == "north" else 0.0
+        expected = sorted((layer, x1, round(y1 + offset, 4), x2, round(y2 + offset, 4))
+                          for layer, x1, y1, x2, y2 in reference_shapes[name])
+        found = sorted((layer, x1, round(y1, 4), x2, round(y2, 4)) for layer, x1, y1, x2, y2 in shapes.get(name, []))
+        if found != expected:
+            misses.append(f"reference: {edges[name]} pin {name} at {found}, expected {expected}")
+        moved[edges[name]] += 1
+    notes.append(f"reference: {sum(moved.values())} pins compared ({dict(moved)}), height {size[1]:.3f} um "
+                 f"against {reference_size[1]:.3f} um, north pins moved by {shift:+.3f} um")
+
+
 def check_liberty(corner, library, ports, top, flat, misses, notes):
     cell, pins = read_liberty(library)
     if cell != top:
@@ -300,6 +342,8 @@ def main():
     parser.add_argument("--file", action="append", default=[], help="another view that must be there and not empty")
     parser.add_argument("--allow", action="append", default=[], metavar="PORT:DELAY",
                         help="a port and delay kind (max or min) whose difference is printed, not judged")
+    parser.add_argument("--reference-lef", default="",
+                        help="abstract of an earlier revision, whose west, east and south pins must stay")
     parser.add_argument("--timeout", type=int, default=900)
     options = parser.parse_args()
 
@@ -320,6 +364,10 @@ def main():
 
         lef_dump = run_session(options, "lef", out / "lef.tsv", tech_lef=options.tech_lef,
                                lef=views / f"{options.top}.lef")
+        if options.reference_lef:
+            reference_dump = run_session(options, "lef", out / "reference_lef.tsv", tech_lef=options.tech_lef,
+                                         lef=options.reference_lef)
+            check_reference(lef_dump, reference_dump, misses, notes)
         for corner, libs in options.corner:
             flat_dump = run_session(options, "flat", out / f"flat_{corner}.txt", lefs=options.lefs, libs=libs,
                                     design=options.design, sdc=out / "flat.sdc", spef=options.spef)

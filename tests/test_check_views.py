@@ -25,14 +25,38 @@ def make(*targets, **variables):
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 
 
-@pytest.fixture(scope="module")
-def views(tmp_path_factory):
-    folder = tmp_path_factory.mktemp("views")
-    result = make(f"{folder}/view_case_slow.lib", f"{folder}/view_case_fast.lib", VIEW_DIR=folder)
+def write_views(folder, design):
+    result = make(f"{folder}/view_case_slow.lib", f"{folder}/view_case_fast.lib", VIEW_DIR=folder,
+                  VIEW_DESIGN=design)
     assert result.returncode == 0, result.stdout + result.stderr
     shutil.copy(CASE / "view_case.v", folder)
     shutil.copy(CASE / "view_case.sdc", folder)
     return folder
+
+
+@pytest.fixture(scope="module")
+def views(tmp_path_factory):
+    return write_views(tmp_path_factory.mktemp("views"), CASE / "view_case.def")
+
+
+# The same block 2 um shorter, as revision B is to revision A
+SHORTER = [("DIEAREA ( 0 0 ) ( 20000 20000 )", "DIEAREA ( 0 0 ) ( 20000 18000 )"),
+           ("PLACED ( 12024 20000 )", "PLACED ( 12024 18000 )"),
+           ("( -800 -9000 ) ( 800 9000 )", "( -800 -8000 ) ( 800 8000 )"),
+           ("FIXED ( 5000 10000 )", "FIXED ( 5000 9000 )"),
+           ("FIXED ( 15000 10000 )", "FIXED ( 15000 9000 )")]
+
+
+def shorter_views(tmp_path, extra=()):
+    text = (CASE / "view_case.def").read_text()
+    for old, new in [*SHORTER, *extra]:
+        assert old in text
+        text = text.replace(old, new)
+    design = tmp_path / "view_case_b.def"
+    design.write_text(text)
+    folder = tmp_path / "views_b"
+    folder.mkdir()
+    return write_views(folder, design), design
 
 
 def faulty_copy(views, tmp_path, name, change):
@@ -46,9 +70,9 @@ def faulty_copy(views, tmp_path, name, change):
     return folder
 
 
-def check(folder):
+def check(folder, **variables):
     result = make("views-check", VIEW_DIR=folder, VIEW_CHECK_NEEDS="", VIEW_CHECK_ALLOW="",
-                  VIEW_CHECK_DIR=folder / "check")
+                  VIEW_CHECK_DIR=folder / "check", **variables)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -57,6 +81,21 @@ def test_sound_views_pass(views):
     assert status == 0, output
     assert "check_views: PASS, 20 port figures at fast and slow within 1 ps" in output
     assert "LEF: power pin VDD, {'M9': 1} shapes" in output
+
+
+def test_shorter_revision_keeps_its_pins(views, tmp_path):
+    folder, design = shorter_views(tmp_path)
+    status, output = check(folder, VIEW_DESIGN=design, VIEW_CHECK_REFERENCE=views / "view_case.lef")
+    assert status == 0, output
+    assert "reference: 9 pins compared ({'south': 1, 'west': 4, 'north': 1, 'east': 3}), height 18.000 um " \
+           "against 20.000 um, north pins moved by -2.000 um" in output
+
+
+def test_shorter_revision_with_a_moved_south_pin_fails(views, tmp_path):
+    folder, design = shorter_views(tmp_path, [("PLACED ( 10008 0 )", "PLACED ( 10248 0 )")])
+    status, output = check(folder, VIEW_DESIGN=design, VIEW_CHECK_REFERENCE=views / "view_case.lef")
+    assert status != 0
+    assert "reference: south pin clk at" in output
 
 
 def test_lef_without_a_pin_fails(views, tmp_path):

@@ -16,7 +16,7 @@ COMPONENTS 10 ;
     - tie TIELOx1_ASAP7_75t_L + PLACED ( 18360 14040 ) N ;
     - flop_2 DFFHQNx1_ASAP7_75t_L + PLACED ( 8640 11340 ) N ;
 END COMPONENTS
-PINS 10 ;
+PINS 11 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 0 ) ( 12 84 )
@@ -37,6 +37,10 @@ PINS 10 ;
       + PORT
         + LAYER M4 ( 0 -12 ) ( 84 12 )
         + PLACED ( 0 12000 ) N ;
+    - in_north + NET in_north + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -84 ) ( 12 0 )
+        + PLACED ( 12024 20000 ) N ;
     - out_y + NET out_y + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -84 -12 ) ( 0 12 )
@@ -62,7 +66,7 @@ SPECIALNETS 2 ;
     - VDD ( PIN VDD ) ( * VDD ) + USE POWER ;
     - VSS ( PIN VSS ) ( * VSS ) + USE GROUND ;
 END SPECIALNETS
-NETS 15 ;
+NETS 16 ;
     - clk ( PIN clk ) ( root A ) + USE SIGNAL ;
     - clk_root ( root Y ) ( flop_0 CLK ) ( flop_1 CLK ) ( flop_2 CLK ) + USE SIGNAL ;
     - in_a ( PIN in_a ) ( in_buf A ) + USE SIGNAL ;
@@ -77,6 +81,7 @@ NETS 15 ;
     - out_z ( PIN out_z ) ( flop_1 QN ) + USE SIGNAL ;
     - out_zero ( PIN out_zero ) ( tie L ) + USE SIGNAL ;
     - in_spare ( PIN in_spare ) + USE SIGNAL ;
+    - in_north ( PIN in_north ) + USE SIGNAL ;
     - q2 ( flop_2 QN ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -1,8 +1,9 @@
-module view_case (clk, in_a, in_b, in_spare, out_y, out_z, out_zero);
+module view_case (clk, in_a, in_b, in_spare, in_north, out_y, out_z, out_zero);
  input clk;
  input in_a;
  input [1:0] in_b;
  input in_spare;
+ input in_north;
  output out_y;
  output out_z;
  output out_zero;
