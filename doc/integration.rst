@@ -300,7 +300,8 @@ south pins keep their coordinates, and north pins keep their order, layer
 and x coordinates and move down with the edge. The strip takes one tenth of
 revision A's free core area, about 14.5 um over the 139.104 um core width if
 no macro stands in it. The revision B column is filled from revision B's
-run record.
+run record. ``make views-check FLOW_VARIANT=b`` holds revision B's abstract
+to this rule against revision A's and prints how far the north pins moved.
 
 .. list-table::
    :header-rows: 1
