@@ -297,7 +297,9 @@ The check was seen to fail on faulty inputs. On a copy of these views whose LEF 
 
 ``tests/test_check_views.py`` writes the views of a small block through the same make rules, sees
 them pass, and sees the check fail on a LEF without a pin, a LEF with a moved pin, a setup arc made
-20 ps later, an output without arcs, a changed mode SDC and a missing model (8 passed). In a first
+20 ps later, an output without arcs, a changed mode SDC and a missing model. It also writes a copy of
+the block 2 um shorter, as revision B is to revision A: held to the first block's abstract, it passes
+with its north pin 2 um lower, and fails once its south clock pin is moved (10 passed). In a first
 draft of that small block, a NAND gate sat right at two inputs, and the model's setup figure there
 was 5.4 ps more pessimistic than the flat timing. In our block every connected input drives a single
 buffer or inverter, and there the two agree to 0.01 ps, so the small block got input buffers too.
@@ -313,6 +315,7 @@ Not checked
   slow model under the scratch top: they take 106 pins, move the setup slack of ``csr_rdata[12]``
   by one core period (from -401.80 to +541.20 ps in the check's frame) and leave hold and
   ``csr_phase`` as they were. They were not compared with the block's own ``cfg_clk`` timing.
+* Revision B has no views yet, so the pin rule against revision A ran on the small block only.
 * Only the layout tool read the views. No parent placed the block, routed to its pins or connected
   its supply straps, so the obstructions were not tried by a router.
 * The SRAM views have a typical corner only, so every figure through an SRAM is an estimate.
