@@ -413,7 +413,8 @@ drivers are not counted twice.
      - The constraints by mode, functional and shift, with the clocks
        ``core_clk``, ``cfg_clk`` and ``scan_clk`` and the port budgets. They
        source the sign-off's port budget procedures, which place each budget
-       at the mean register clock arrival.
+       at the mean register clock arrival. Without those procedures, that
+       arrival at the corner is added to each budget instead.
 
 The read-back timed each model under a scratch top against the routed
 block's own timing at the same corner and found every port within 0.6 ps,
