@@ -263,6 +263,41 @@ def check_reference(lef_dump, reference_dump, misses, notes):
                  f"against {reference_size[1]:.3f} um, north pins moved by {shift:+.3f} um")
 
 
+def check_gds(path, top, lef_dump, misses, notes):
+    """Top cell, outline and a label on each pin of the abstract."""
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        raise ViewError(f"the GDS can't be read here ({error})")
+    layout = kdb.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [top]:
+        misses.append(f"GDS: top cells {tops}, expected {top}")
+        return
+    cell = layout.cell(top)
+    box = cell.dbbox()
+    size, pins, shapes, _ = read_shapes(lef_dump)
+    if abs(box.left) > 0.0005 or abs(box.bottom) > 0.0005 or any(
+            abs(a - b) > 0.0005 for a, b in zip((box.right, box.top), size)):
+        misses.append(f"GDS: outline {box}, the abstract is {size[0]:.3f} x {size[1]:.3f} um")
+    labels = {}
+    for index in layout.layer_indexes():
+        for shape in cell.shapes(index).each(kdb.Shapes.STexts):
+            labels.setdefault(shape.text.string, []).append((shape.text.x * layout.dbu, shape.text.y * layout.dbu))
+    for name in pins:
+        inside = [(x, y) for x, y in labels.get(name, []) if any(
+            x1 - 0.0005 <= x <= x2 + 0.0005 and y1 - 0.0005 <= y <= y2 + 0.0005
+            for _, x1, y1, x2, y2 in shapes.get(name, []))]
+        if name not in labels:
+            misses.append(f"GDS: no label for pin {name}")
+        elif not inside:
+            misses.append(f"GDS: label {name} at {labels[name][0]}, off the abstract's pin")
+    empty = sorted(other.name for other in layout.each_cell() if other.is_empty())
+    notes.append(f"GDS: top cell {top}, {box.width():.3f} x {box.height():.3f} um, {len(labels)} labels, "
+                 f"empty cells {' '.join(empty) or 'none'}")
+
+
 def check_liberty(corner, library, ports, top, flat, misses, notes):
     cell, pins = read_liberty(library)
     if cell != top:
@@ -342,6 +377,7 @@ def main():
     parser.add_argument("--file", action="append", default=[], help="another view that must be there and not empty")
     parser.add_argument("--allow", action="append", default=[], metavar="PORT:DELAY",
                         help="a port and delay kind (max or min) whose difference is printed, not judged")
+    parser.add_argument("--gds", required=True, help="name of the GDS among the views")
     parser.add_argument("--reference-lef", default="",
                         help="abstract of an earlier revision, whose west, east and south pins must stay")
     parser.add_argument("--timeout", type=int, default=900)
@@ -364,6 +400,7 @@ def main():
 
         lef_dump = run_session(options, "lef", out / "lef.tsv", tech_lef=options.tech_lef,
                                lef=views / f"{options.top}.lef")
+        check_gds(views / options.gds, options.top, lef_dump, misses, notes)
         if options.reference_lef:
             reference_dump = run_session(options, "lef", out / "reference_lef.tsv", tech_lef=options.tech_lef,
                                          lef=options.reference_lef)

@@ -16,7 +16,7 @@ import check_views  # noqa: E402
 
 BLOCK = {"VIEW_TOP": "view_case", "VIEW_DESIGN": CASE / "view_case.def", "VIEW_PARASITICS": "",
          "FUNC_SDC": CASE / "view_case.sdc", "VIEW_MODES": CASE / "view_case.sdc", "VIEW_MACROS": "",
-         "VIEW_CHECK_FILES": "view_case.v"}
+         "VIEW_CHECK_FILES": "view_case.v", "VIEW_CHECK_GDS": "view_case.gds"}
 
 
 def make(*targets, **variables):
@@ -25,12 +25,31 @@ def make(*targets, **variables):
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
 
 
+def write_gds(folder, skip=()):
+    """A layout of the small block: its outline and a label at the centre of each pin of its abstract."""
+    import klayout.db as kdb
+
+    lef = (folder / "view_case.lef").read_text()
+    width, height = map(float, re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups())
+    layout = kdb.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("view_case")
+    cell.shapes(layout.layer(235, 0)).insert(kdb.DBox(0, 0, width, height))
+    labels = layout.layer(40, 2)
+    for name, x1, y1, x2, y2 in re.findall(r"PIN (\S+)\n.*?RECT\s+(\S+) (\S+) (\S+) (\S+) ;", lef, re.S):
+        if name not in skip:
+            x, y = (float(x1) + float(x2)) / 2, (float(y1) + float(y2)) / 2
+            cell.shapes(labels).insert(kdb.DText(name, kdb.DTrans(x, y)))
+    layout.write(str(folder / "view_case.gds"))
+
+
 def write_views(folder, design):
     result = make(f"{folder}/view_case_slow.lib", f"{folder}/view_case_fast.lib", VIEW_DIR=folder,
                   VIEW_DESIGN=design)
     assert result.returncode == 0, result.stdout + result.stderr
     shutil.copy(CASE / "view_case.v", folder)
     shutil.copy(CASE / "view_case.sdc", folder)
+    write_gds(folder)
     return folder
 
 
@@ -81,6 +100,7 @@ def test_sound_views_pass(views):
     assert status == 0, output
     assert "check_views: PASS, 20 port figures at fast and slow within 1 ps" in output
     assert "LEF: power pin VDD, {'M9': 1} shapes" in output
+    assert "GDS: top cell view_case, 20.000 x 20.000 um, 11 labels" in output
 
 
 def test_shorter_revision_keeps_its_pins(views, tmp_path):
@@ -138,6 +158,15 @@ def test_model_without_output_arcs_fails(views, tmp_path):
     status, output = check(folder)
     assert status != 0
     assert "Liberty fast: out_y has a max path in the block and no rising_edge arc" in output
+
+
+def test_gds_without_a_pin_label_fails(views, tmp_path):
+    folder = tmp_path / "views"
+    shutil.copytree(views, folder)
+    write_gds(folder, skip=("out_z",))
+    status, output = check(folder)
+    assert status != 0
+    assert "GDS: no label for pin out_z" in output
 
 
 def test_changed_mode_constraints_fail(views, tmp_path):
