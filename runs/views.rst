@@ -3,7 +3,7 @@ Hand-off views of revision A read back
 
 We rebuilt revision A in an empty build folder with ``make gds`` on commit ``7c0191e``, wrote the
 views with ``make views`` as of commit ``6c32fec`` and read every view back with ``make views-check``
-as of commit ``bc4683f``. The rebuild is the layout of run
+as of commit ``bc4683f`` (and again with the GDS read, as of the commit that adds it). The rebuild is the layout of run
 record "Revision A at the freeze outline": its final report gives +24.49 ps of setup slack at SS and
 +5.03 ps of hold at FF, against the recorded +24.5 and +5.0 ps, and the timing model's minimum period
 at SS (918.5 ps) is the 943 ps period less that slack. The read-back passed:
@@ -11,7 +11,8 @@ at SS (918.5 ps) is the 943 ps period less that slack. The read-back passed:
 .. code-block:: text
 
    check_views: netlist: 633 port bits; 5 constraint commands left out at the top
-   check_views: views: 2 mode constraints and 2 other views looked for
+   check_views: views: 2 mode constraints and 1 other views looked for
+   check_views: GDS: top cell dpt, 143.424 x 229.500 um, 635 labels, empty cells fakeram7_64x256 fakeram_256x128 fakeregfile_64x64
    check_views: LEF: power pin VDD, {'M9': 26} shapes
    check_views: LEF: ground pin VSS, {'M9': 26} shapes
    check_views: LEF: 633 signal pins, size 143.424 x 229.500 um, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
@@ -43,8 +44,10 @@ delay (``max_clock_tree_path`` 275.4 ps at SS and 182.8 ps at FF, rising, at zer
 configuration lists as allowed, with ``test_mode`` and ``scan_en``, which the functional
 constraints hold at 0. The check found no port with a path in the block and no arc in a model.
 
-The netlist, GDS and SPEF are copies of the final results, and both mode SDCs stand unchanged beside
-them. The models were written from the functional SDC with every ``set_driving_cell`` removed, which
+The GDS has one top cell, ``dpt``, with the abstract's outline and a label inside each of the 635
+pins of the abstract (the signal pins on the M4 and M5 label layers, ``VDD`` and ``VSS`` on M9). The
+three SRAM macros are empty cells, because the kit has no layout for them. The netlist and SPEF are
+copies of the final results, and both mode SDCs stand unchanged beside them. The models were written from the functional SDC with every ``set_driving_cell`` removed, which
 the make rule now also checks, in one session for each corner.
 
 How the read-back works
@@ -52,7 +55,8 @@ How the read-back works
 
 The LEF is read into an empty database with the kit's technology LEF alone. Its pins are held to
 the ports of the netlist view (name and direction) and to the pin shapes of the routed database
-(layer and rectangle), and its size to the routed die.
+(layer and rectangle), and its size to the routed die. The GDS is read for its top cell, outline and
+pin labels, which must lie inside the abstract's pins.
 
 Each model is timed under a scratch top that instantiates the block from the model alone, and the
 routed block is timed flat from its database and SPEF at the same corner. Both get the block's
@@ -297,9 +301,10 @@ The check was seen to fail on faulty inputs. On a copy of these views whose LEF 
 
 ``tests/test_check_views.py`` writes the views of a small block through the same make rules, sees
 them pass, and sees the check fail on a LEF without a pin, a LEF with a moved pin, a setup arc made
-20 ps later, an output without arcs, a changed mode SDC and a missing model. It also writes a copy of
+20 ps later, an output without arcs, a GDS without a pin label, a changed mode SDC and a missing
+model. It also writes a copy of
 the block 2 um shorter, as revision B is to revision A: held to the first block's abstract, it passes
-with its north pin 2 um lower, and fails once its south clock pin is moved (10 passed). In a first
+with its north pin 2 um lower, and fails once its south clock pin is moved (11 passed). In a first
 draft of that small block, a NAND gate sat right at two inputs, and the model's setup figure there
 was 5.4 ps more pessimistic than the flat timing. In our block every connected input drives a single
 buffer or inverter, and there the two agree to 0.01 ps, so the small block got input buffers too.
@@ -307,7 +312,8 @@ buffer or inverter, and there the two agree to 0.01 ps, so the small block got i
 Not checked
 -----------
 
-* The GDS and the SPEF were looked for, not read. The netlist was read for its ports only.
+* The SPEF was looked for, not read. The netlist was read for its ports only, and the GDS for its
+  top cell, outline and pin labels.
 * No model was written for shift mode or for the typical corner. The scan ports have arcs in the
   functional models, and ``scan_en`` and ``test_mode`` have none.
 * The register interface was compared on ``core_clk`` over one core period. The two-cycle
