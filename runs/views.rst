@@ -2,11 +2,12 @@ Hand-off views of revision A read back
 ======================================
 
 We rebuilt revision A in an empty build folder with ``make gds`` on commit ``7c0191e``, wrote the
-views with ``make views`` as of commit ``6c32fec`` and read every view back with ``make views-check``
-as of commit ``bc4683f`` (and again with the GDS read as of commit ``72b4fb7``). The rebuild is the layout of run
-record "Revision A at the freeze outline": its final report gives +24.49 ps of setup slack at SS and
-+5.03 ps of hold at FF, against the recorded +24.5 and +5.0 ps, and the timing model's minimum period
-at SS (918.5 ps) is the 943 ps period less that slack. The read-back passed:
+views with ``make views`` as of commit ``6c32fec`` and read every view back with ``make
+views-check`` as of commit ``bc4683f`` (and again with the GDS read as of commit ``72b4fb7``). The
+rebuild is the layout of run record "Revision A at the freeze outline": its final report gives
++24.49 ps of setup slack at SS and +5.03 ps of hold at FF, against the recorded +24.5 and +5.0 ps,
+and the timing model's minimum period at SS (918.5 ps) is the 943 ps period less that slack. The
+read-back passed:
 
 .. code-block:: text
 
