@@ -1,7 +1,7 @@
 # Verification checks of dpt, included by the top Makefile after flow/Makefile.inc
 
 include tools/equiv.mk
-include tools/poppy.mk
+include tools/sim.mk
 
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
