@@ -9,5 +9,9 @@ sim_parameter = -G$(1)=$(2)
 sim_define = -D$(1)
 sim_include = -I$(1)
 
+# Registers of every instance of MODULE start from values that SEED draws, in two states:
+# $(call sim_random_start,SEED,MODULE)
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # Netlists run untimed, with the kit's cell models.
 SIM_NETLIST_OPTIONS = -nospecify -DFUNCTIONAL
