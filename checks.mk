@@ -11,7 +11,8 @@ RTL_SOURCES ?= $(wildcard rtl/*.sv)
 # Equivalence runs must not see the build link, so the folder is taken by its real path.
 CHECKS_BUILD ?= $(or $(realpath build),$(CURDIR)/build)/checks
 
-.PHONY: equiv xcheck xcheck-rtl xcheck-netlist check-vt check-vt-final check-clocks check-clocks-final scan-sim check-selftest
+.PHONY: equiv xcheck xcheck-rtl xcheck-netlist check-vt check-vt-final check-clocks check-clocks-final scan-sim check-selftest \
+	bench-random bench-random-files
 
 # Slow corner libraries and layout views
 CHECK_MACROS = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
@@ -84,6 +85,33 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
 		tb/xcheck_tb.sv > $(XCHECK_BUILD)/netlist.f
 	$(call sim_run,$(XCHECK_BUILD)/netlist.f,xcheck_tb,$(SIM_NETLIST_OPTIONS) $(call sim_define,NETLIST)) \
 		> $(XCHECK_BUILD)/netlist.log 2>&1; $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/netlist.log)
+
+# Testbench from random register contents
+# Every register of the design starts from two-state values that a seed draws, so a check that trusts
+# a register before reset has set it fails here. The seeds are those of 1 to 200 in which the frozen
+# RTL failed on the clip array's pass check alone. Other seeds also fail on checks of other units,
+# which are still open (run record "Weaknesses of revision A").
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); \
+	print(value if isinstance(value, str) else " ".join(value))')
+
+BENCH_BUILD = $(CHECKS_BUILD)/bench
+BENCH_TOP = $(call design_field,["bench"]["top"])
+BENCH_SOURCES = $(wildcard tb/cells/*.sv) $(wildcard rtl/macros/*.sv) $(call design_field,["files"]) \
+	$(call design_field,["bench"]["files"])
+BENCH_RANDOM_MODULE = $(call design_field,["top"])
+BENCH_RANDOM_TEST = workload
+BENCH_RANDOM_SEEDS = 76 78 90 147 152 194
+
+bench-random: $(addprefix bench-random-,$(BENCH_RANDOM_SEEDS))
+
+bench-random-files:
+	mkdir -p $(BENCH_BUILD)
+	printf '%s\n' $(BENCH_SOURCES) > $(BENCH_BUILD)/bench.f
+
+bench-random-%: bench-random-files
+	$(call sim_run,$(BENCH_BUILD)/bench.f,$(BENCH_TOP),$(call sim_random_start,$*,$(BENCH_RANDOM_MODULE)) \
+		+test=$(BENCH_RANDOM_TEST)) > $(BENCH_BUILD)/random_$*.log 2>&1; \
+		$(call sim_verdict,BENCH,$(BENCH_BUILD)/random_$*.log) || (grep -h "ERROR" $(BENCH_BUILD)/random_$*.log | head -20; false)
 
 # Vt mix of the placed design
 VT_DESIGN = $(FLOW_RESULTS)/3_place.def

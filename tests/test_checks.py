@@ -135,3 +135,22 @@ def test_scan_fails_flop_left_off_chain_file(build):
     result = run_scan(build, "two_chains", "missing_flop")
     assert result.returncode != 0
     assert "1 scan flops on no chain, first first_1" in result.stdout
+
+
+# Testbench from random register contents
+def run_bench_random(build, stand_in):
+    sources = f"{CASES / 'bench' / stand_in}.sv {CASES / 'bench' / 'step_pair_tb.sv'}"
+    return make("bench-random", build, BENCH_BUILD=build / f"bench_{stand_in}", BENCH_SOURCES=sources,
+                BENCH_TOP="step_pair_tb", BENCH_RANDOM_MODULE="step_pair", BENCH_RANDOM_SEEDS="1 2 3 4 5 6 7 8")
+
+
+def test_bench_random_passes_check_that_waits_for_reset(build):
+    result = run_bench_random(build, "step_pair_guarded")
+    assert result.returncode == 0, output(result)
+    assert result.stdout.splitlines().count("BENCH PASS") == 8
+
+
+def test_bench_random_fails_check_that_trusts_unset_reset(build):
+    result = run_bench_random(build, "step_pair_unguarded")
+    assert result.returncode != 0
+    assert "step count" in result.stdout
