@@ -40,7 +40,7 @@ signoff-record: gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full
 
 # Everything that CI runs on a landing
-ci: model-test xcheck function check-floorplan check-vt scan-sim equiv early
+ci: model-test xcheck bench-random function check-floorplan check-vt scan-sim equiv early
 
 clean:
 	rm -rf build/flow build/signoff

@@ -204,9 +204,21 @@ module dpt_clip #(
     assign last_pass_5 = (CLIP_LANES == 4) || second_5;
 
     // Two lanes take a step only every other cycle, so the second pair of
-    // children always finds the lanes free.
+    // children always finds the lanes free. rst is itself a register of the
+    // reset pipeline and can start low, so the check waits until rst has
+    // been high once and the step registers are cleared. reset_seen serves
+    // only the check. Nothing reads it, so synthesis removes it, and its
+    // start value holds only in simulation.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst && CLIP_LANES == 2) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && !rst && CLIP_LANES == 2) begin
             assert (!(in_valid && valid_3))
             else $error("clip array given a step during a second pass");
         end
