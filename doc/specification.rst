@@ -835,10 +835,96 @@ them is an estimate.
    * - Hold at the SRAM inputs
      - 60 ps of early clock against 55 ps of derated hold
 
-The power estimate is about 40 mW: 21 mW in the macros (3 mW for each
+Power
+~~~~~
+
+Before layout we estimated about 40 mW: 21 mW in the macros (3 mW for each
 pyramid bank and 1.5 mW for each other macro) and about 19 mW in the cells.
-Over the 25,163 um2 core that is 1.6 W/mm2, against an IR-drop limit of 3% per
-rail.
+Over the 25,163 um2 core of that estimate it is 1.6 W/mm2, against an IR-drop
+limit of 3% per rail.
+
+The sign-off of revision A measured 90.5 mW on the workload run, with the
+routed netlist and its extracted parasitics at the typical corner and the
+0.943 ns clock (run record "Sign-off of revision A"). A rebuild of the same
+layout gave the same total and the split below (run record "Weaknesses of
+revision A").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate (mW)
+     - Measured (mW)
+   * - Macros
+     - 21
+     - 65.2
+   * - Registers
+     -
+     - 12.7
+   * - Clock network
+     -
+     - 5.8
+   * - Logic
+     -
+     - 6.8
+   * - Cells in all
+     - 19
+     - 25.3
+   * - Total
+     - 40
+     - 90.5
+
+Of the 50.5 mW between estimate and measurement, 44.2 mW are the macros'
+and 6.3 mW the cells'. The sign-off takes each macro's power from its
+Liberty view and adds the power that we assume for it here, so the 21 mW of
+the estimate are counted in full and the views' own 44.2 mW come on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Assumed (mW each)
+     - Liberty (mW each)
+     - Measured (mW in all)
+   * - ``fakeram_256x128``, pyramid banks
+     - 4
+     - 3.0
+     - 2.99
+     - 24.0
+   * - ``fakeregfile_64x64``, queues and ``t_max``
+     - 5
+     - 1.5
+     - 5.84
+     - 36.7
+   * - ``fakeram7_64x256``, ray state
+     - 1
+     - 1.5
+     - 3.03
+     - 4.5
+
+Nearly all of the views' power is the energy that they give a clock pin,
+1.345 pJ at each edge. A macro is clocked on every cycle, accessed or not, so
+each clock pin draws 2.85 mW at 1.06 GHz. The banks and the ray-state RAM
+have one clock pin and each regfile has two (read and write), which makes 15
+pins and 42.8 mW. Leakage adds 0.13 mW a macro. The fourth queue's regfile
+shows how little the accesses count: its outputs never switched in the run,
+and it still drew 5.84 mW.
+
+The cells draw 25.3 mW where we estimated 19 mW. Half of it is in the
+registers, and synthesis gives 14,449 of them instead of the 9,000 that we
+estimated above. At about 0.88 uW each, the extra registers account for
+4.8 mW of the difference. Cell leakage is 0.15 mW at the typical corner.
+
+The measured figure is pessimistic, and it is an estimate. The 21 mW that we
+assumed for the macros were meant as their whole power, and the sign-off
+counts them in addition to the views' own power. The views are typical-only
+models of no real memory, and they charge the clock energy on every cycle
+without regard to access. The cell figure is closer to a real one, but its
+activity comes from a run without cell delays, so glitch power is left out.
+At 90.5 mW over the frozen 31,323 um2 core the density is 2.9 W/mm2. The
+static IR drop is computed from the same power, so at the macros' nodes it
+is pessimistic for the same reasons.
 
 Floorplan
 ---------
