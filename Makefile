@@ -21,9 +21,10 @@ model-test:
 cases:
 	$(PYTHON) tests/make_cases.py
 
-# Function checks on the RTL: design rules, testbench, goals, coverage and mutants
+# Function checks on the RTL: design rules, testbench, coverage and mutants. The goals include the die
+# area, which only a layout gives, so they are judged in the whole sign-off.
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,goals,coverage,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed design
 early: place
