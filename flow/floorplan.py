@@ -37,6 +37,17 @@ QUEUE_PAIR_GAP = 2 * HALO
 RAY_STATE_INSET = 15.0
 MOUTH_DEPTH = 4.0
 
+# Bump array of the parent: each rail on a 50 um pitch, VSS offset by half a pitch from VDD, which is
+# centred on the die.
+BUMP_PITCH = 50.0
+PAD_SIZE = 16.0
+
+# VSS M9 straps of the power grid, in core coordinates (flow/pdn.tcl)
+VSS_STRAP_OFFSET = 1.6
+STRAP_PITCH = 5.4
+STRAP_WIDTH = 1.6
+STRAP_OVERLAP = 0.3
+
 MASTERS = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64")
 
 
@@ -113,22 +124,29 @@ def place_macros(width, height, sizes):
         macros.append(Macro(f"u_banks/u_bank_{index}/u_macro", "fakeram_256x128", x, bank_y, bank_w, bank_h, orientation))
         x += bank_w + (BANK_CHANNEL if orientation == "MY" else BANK_PAIR_GAP)
 
-    # West column: t-max regfile on the south band with its pins facing the hit port logic to the west,
-    # and the ray-state SRAM above it with its pins facing the clip array to the east.
+    # Queue regfiles as two facing pairs on the south band, each pair astride a VSS bump column. Each
+    # regfile overlaps the outermost VSS strap under that column's pads by 0.3 um, which is enough for the
+    # grid to join its M8 straps to it.
+    queue_x = []
+    for column in (width / 2 - BUMP_PITCH / 2, width / 2 + BUMP_PITCH / 2):
+        straps = [VSS_STRAP_OFFSET + k * STRAP_PITCH for k in range(int(width / STRAP_PITCH) + 1)]
+        under_pad = [x for x in straps if abs(x - column) <= PAD_SIZE / 2]
+        west_edge = min(under_pad) - STRAP_WIDTH / 2 + STRAP_OVERLAP
+        east_edge = max(under_pad) + STRAP_WIDTH / 2 - STRAP_OVERLAP
+        queue_x += [west_edge - file_w, east_edge]
+
+    # West column: the ray-state SRAM with its pins facing the clip array to the east, and the t-max
+    # regfile under it, back to back with the first queue regfile and its pins facing the hit port logic
+    # to the west. Their grids are joined across the halos, which brings t-max's VSS current to the
+    # bump column beside the first queue regfile.
     ray_x = RAY_STATE_INSET
-    tmax_x = ray_x + ray_w - file_w
+    tmax_x = queue_x[0] - 2 * HALO - file_w
     tmax_y = snap_down(SOUTH_BAND, ROW_HEIGHT)
     ray_y = snap_up(tmax_y + file_h + 2 * HALO, ROW_HEIGHT)
     macros.append(Macro("u_engine/u_tmax/u_macro", "fakeregfile_64x64", tmax_x, tmax_y, file_w, file_h, "R0"))
     macros.append(Macro("u_engine/u_ray_state/u_macro", "fakeram7_64x256", ray_x, ray_y, ray_w, ray_h, "MY"))
-
-    # Queue regfiles on the south band as two facing pairs, east of the west column.
-    pairs_width = 4 * file_w + 2 * QUEUE_CHANNEL + QUEUE_PAIR_GAP
-    west_limit = ray_x + ray_w + 2 * HALO + QUEUE_PAIR_GAP
-    x = max(west_limit, (width - pairs_width) / 2)
-    for index, orientation in enumerate(("MY", "R0", "MY", "R0")):
-        macros.append(Macro(f"u_engine/u_queue/u_queue_{index}/u_macro", "fakeregfile_64x64", x, SOUTH_BAND, file_w, file_h, orientation))
-        x += file_w + (QUEUE_CHANNEL if orientation == "MY" else QUEUE_PAIR_GAP)
+    for index, (x, orientation) in enumerate(zip(queue_x, ("MY", "R0", "MY", "R0"))):
+        macros.append(Macro(f"u_engine/u_queue/u_queue_{index}/u_macro", "fakeregfile_64x64", x, tmax_y, file_w, file_h, orientation))
 
     for macro in macros:
         macro.x = snap_down(macro.x, SITE_WIDTH)
