@@ -3,7 +3,7 @@
 
 Each rail has bumps on a 50 um pitch, VSS offset by half a pitch in both directions from VDD, with the
 pattern centred on the die. A bump is modelled as points on the M9 straps of its net under its 16 um
-pad: three points along each strap that the pad covers.
+pad: eight points, 2 um apart, along each strap that the pad covers.
 """
 
 import argparse
@@ -12,7 +12,7 @@ import sys
 
 PITCH = 50.0
 PAD = 16.0
-POINT_OFFSETS = (-6.0, 0.0, 6.0)
+POINT_OFFSETS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 
 
 def read_def(path):
