@@ -58,7 +58,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # it names the buffers again; the tool's skew bound (CTS_TOOL_ARGS) is set in tools/flow.mk.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/scripts/global_route_post.tcl
