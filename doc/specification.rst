@@ -949,12 +949,15 @@ uses them, and signals cross the macros on M5 to M7.
   south end.
 * South centre: the four queue regfiles as two facing pairs around the
   queue manager and the next-address logic, whose output runs north to the
-  bank addresses.
+  bank addresses. Each pair's channel lies on a VSS bump column, and each
+  regfile overlaps the outermost VSS strap under that column's pads by
+  0.3 um (see Power grid below).
 * West: the ``ray_*`` pins in the middle third of the west edge with the
   intake beside them. The ray-state RAM is placed below the intake, about
   15 um in from the edge, MY so that its pins face the clip array. The
-  ``t_max`` regfile is placed next to it, with the ``hit_*`` pins on the west
-  edge south of the ray pins.
+  ``t_max`` regfile is placed under it, back to back with the first queue
+  regfile and with its pins facing the hit port logic to the west. The
+  ``hit_*`` pins are on the west edge south of the ray pins.
 * East: the leaf FIFO and the ``leaf_*`` pins at mid-height.
 * South band: registers, clock gate, reset synchronizers and scan ports, with
   ``clk`` near the middle of the edge.
@@ -967,23 +970,94 @@ Macros keep their 2 um halo. A channel between facing macros carries only
 the logic of their own pins, and soft blockages keep the placer from filling
 the mouths of those channels.
 
-The power grid has these layers:
+Power grid
+~~~~~~~~~~
 
-* M1 and M2 rails along the cell rows
-* M9 vertical straps, joined to the rails by via stacks at every crossing
-* M8 horizontal straps that join the M9 straps into a mesh: over the rows a
-  0.144 um strap above each rail, on the rail's own net, and over the macros
-  0.8 um straps
-* a macro grid over each macro from its M4 supply pins through M5 straps at
-  a 2.7 um pitch up to M8 and M9
+The parent feeds each rail from bumps on a 50 um pitch, with 16 um pads and
+the VSS array offset by half a pitch from VDD, the VDD array centred on the
+die (see the integration notes, section Power). On revision A that gives 15
+VDD bumps (three columns of five) and 16 VSS bumps: two whole columns of four,
+and two columns at the die's east and west edges whose pads cover only the
+outer 4.7 um of the die. The block's share of the IR-drop limit is 3% of
+0.7 V, 21 mV per rail, static, at the sign-off's power (91.3 mW, 130 mA a
+rail). An average bump region of 2,500 um2 draws about 10 mA, but each
+regfile alone draws 10.5 mA from one node of its supply pins, so the five
+regfiles of the south row (52 mA) set the grid.
+
+The grid has these layers:
+
+* M1 and M2 rails along the cell rows, 0.018 um wide
+* M9 vertical straps, 1.6 um wide, one of each net every 5.4 um, joined to
+  the rails by via stacks of two cuts a level at every crossing
+* over the rows, a 0.144 um M8 copy of each rail on the rail's own net
+* a macro grid over each macro from its M4 supply pins through 0.12 um M5
+  straps at a 2.7 um pitch to 1.6 um M8 straps, which meet the M9 straps
+  over the macro
 
 An M8 strap wider than one rail would cover rails of the other net and block
-their stacks to M9, so the straps over the rows are kept as narrow as the
-rail pitch allows.
+their stacks to M9, so the copies over the rows are kept as narrow as the
+rail pitch allows. M2 and M8 both run horizontally, so only a vertical top
+layer crosses every rail, which is why the rails are stacked to M9 and not
+to M8. M1 to M7 carry signals, and the M9 straps are the block's supply pins.
 
-M2 and M8 both run horizontally, so only a vertical top layer crosses every
-rail, which is why the rails are stacked to M9 and not to M8. M1 to M7 carry
-signals, and the M9 straps are the block's supply pins.
+Three rules tie the grid to the bump array:
+
+* The M9 pattern starts 1.6 um from the core edge, which puts a VSS strap
+  under the partial pads at both die edges. With the first pattern those
+  pads fed nothing.
+* Each queue regfile overlaps a VSS strap under a pad, and ``t_max`` and the
+  middle banks join their neighbours' M8 straps across touching halos. A
+  regfile's current then enters the bump straps without crossing the rows,
+  where only the 0.144 um copies run east to west.
+* Beside a stretch of rows 12 um wide or more, each macro M8 strap runs on
+  over the rows to the next M9 strap of its net, with one full via array
+  there. The other net's stacks under it lose their top cuts, and their
+  rails keep the stacks further along the row.
+
+The layers' resistances are those of the sign-off's analysis: 0.401 ohm a
+square on M7 to M9, so 0.25 ohm/um on a 1.6 um strap and 2.8 ohm/um on a
+rail copy, and 17.2, 11.8, 8.2 and 6.3 ohm a cut on V1 to V3, V4 and V5, V6
+and V7, and V8. A stack of two cuts a level from M2 to M9 is about 40 ohm,
+and a rail (M1 and M2 in parallel) 28 ohm/um.
+
+The budget below gives, for each part of the path, how much of the worst
+drop disappears when that part is made ideal in the sign-off's own analysis
+(the layer's resistance set to nearly zero, all else equal). The parts
+overlap, so the shares add up to more than the drop. The first figure is
+the worst cell, the second the worst node of a regfile's supply pin, on
+revision A's routed layout (run record "Static IR drop of revision A").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - VDD (mV)
+     - VSS (mV)
+   * - Whole drop, cells and regfile node
+     - 9.7 and 17.0
+     - 11.3 and 15.1
+   * - M9 straps, from the pads along the columns
+     - 2.1 and 6.1
+     - 3.8 and 5.3
+   * - M8 copies and macro straps, east to west
+     - 1.8 and 4.1
+     - 3.1 and 5.4
+   * - Via stacks and the macro grids' cuts
+     - 4.7 and 9.8
+     - 6.2 and 8.6
+   * - Rails, to the stacks
+     - 2.9 and 0.4
+     - 4.8 and 0.8
+   * - M3 to M7, which holds the macro grids' M5 straps
+     - 0.3 and 3.7
+     - 0.3 and 3.7
+
+Both rails keep 4 mV or more in hand at the regfile nodes and about 10 mV at
+the cells. The vias are the largest part at the cells: a rail's current
+passes one stack of two cuts a level, which keeps each stack narrow for the
+signal tracks on M3 to M7. In a trial on the earlier floorplan, four or six
+cuts a level took at most 1.3 mV off the worst cell, so the stacks stay at
+two.
 
 Revision B
 ----------
