@@ -30,3 +30,6 @@ a3-grid-m5,final (extracted),2,,,,37.3,0,5.1,0,0,route_a3.rst
 a3-place,placement,2,63754,10433,51.8,18.5,0,,,,route_a3.rst
 a3-final,final (extracted),2,70840,11151,55.3,24.5,0,5.0,0,0,route_a3.rst
 a3-grid-macrojoin (not kept),final (extracted),2,,,,24.6,0,5.0,0,0,route_a3.rst
+ir1-regfiles-astride-vss,final (extracted),2,,,,28.0,0,2.7,,0,ir_drop.rst
+ir5-macro-straps-over-rows,final (extracted),2,,,,31.2,0,1.3,,0,ir_drop.rst
+h10-hold-margin-10,final (extracted),2,,,,31.5,0,8.0,,0,ir_drop.rst
