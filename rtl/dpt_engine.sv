@@ -799,9 +799,19 @@ module dpt_engine #(
     end
 
     // The stack analysis says that an overflow drops exactly one entry, that
-    // the dropped entry is a root child, and that a ray overflows once.
+    // the dropped entry is a root child, and that a ray overflows once. rst
+    // can start low at power-up, so the checks wait until it has been high
+    // once and valid_7 is cleared.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst && valid_7) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && !rst && valid_7) begin
             if (overflow_7) begin
                 assert (total_7 == 4'd9)
                 else $error("ray %0d overflow drops %0d entries", id_7, total_7 - 4'd8);

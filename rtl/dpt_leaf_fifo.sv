@@ -128,8 +128,19 @@ module dpt_leaf_fifo #(
     assign leaf_valid = out_valid && core_run;
     assign leaf_data = {8'd0, out_data};
 
+    // overrun check
+    // rst can start low at power-up, so the check waits until it has been
+    // high once and has cleared both pointers.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && !rst) begin
             assert (occupancy + (POINTER_WIDTH + 1)'(push_count) <= (POINTER_WIDTH + 1)'(DEPTH))
             else $error("leaf FIFO overrun");
         end

@@ -150,9 +150,19 @@ module dpt_ray_table #(
         end
     end
 
-    // The intake must never hand over an id that is still in use.
+    // The intake must never hand over an id that is still in use. rst can
+    // start low at power-up, so the check waits until it has been high once
+    // and every id is free.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst && new_valid) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && !rst && new_valid) begin
             assert (state[new_id] == FREE)
             else $error("hand-off of busy ray id %0d", new_id);
         end

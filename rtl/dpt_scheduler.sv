@@ -353,8 +353,18 @@ module dpt_scheduler #(
     assign loaded = loaded_step && (stepped || loaded_last);
 
     // checks of the credit arithmetic and of the loaded-cycle rule
+    // rst comes from an unreset flop of the reset pipeline and can start low,
+    // so the checks wait until it has been high once and has cleared the credit.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (!rst) begin
+        if (rst) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_seen && !rst) begin
             assert (credit >= credit_t'(0) && credit <= credit_t'(LEAF_DEPTH))
             else $error("leaf credit out of range: %0d", credit);
             if (CLIP_LANES == 4 && able_count >= 7'd9) begin
