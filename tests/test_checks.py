@@ -1,5 +1,6 @@
 """Each verification check of checks.mk passes a sound small input and fails a faulty one."""
 
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -154,3 +155,22 @@ def test_bench_random_fails_check_that_trusts_unset_reset(build):
     result = run_bench_random(build, "step_pair_unguarded")
     assert result.returncode != 0
     assert "step count" in result.stdout
+
+
+def test_bench_random_guarded_check_fires_after_reset(build):
+    result = run_bench_random(build, "step_pair_guarded_double")
+    assert result.returncode != 0
+    assert "step count 3" in result.stdout
+
+
+def bench_random_seeds(target):
+    command = ["make", "--no-print-directory", "-n", "-f", "checks.mk", target]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, check=True)
+    return [int(seed) for seed in re.findall(r"random_(\d+)\.log", result.stdout)]
+
+
+def test_bench_random_seeds_split_one_to_200():
+    passing = bench_random_seeds("bench-random")
+    open_seeds = bench_random_seeds("bench-random-open")
+    assert len(set(passing)) == 186 and len(set(open_seeds)) == 14
+    assert sorted(set(passing) | set(open_seeds)) == list(range(1, 201))
