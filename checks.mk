@@ -12,7 +12,7 @@ RTL_SOURCES ?= $(wildcard rtl/*.sv)
 CHECKS_BUILD ?= $(or $(realpath build),$(CURDIR)/build)/checks
 
 .PHONY: equiv xcheck xcheck-rtl xcheck-netlist check-vt check-vt-final check-clocks check-clocks-final scan-sim check-selftest \
-	bench-random bench-random-open bench-random-files
+	bench-random bench-random-files
 
 # Slow corner libraries and layout views
 CHECK_MACROS = fakeram_256x128 fakeram7_64x256 fakeregfile_64x64
@@ -88,10 +88,7 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
 
 # Testbench from random register contents
 # Every register of the design starts from two-state values that a seed draws, so a check that trusts
-# a register before reset has set it fails here. The seeds are 1 to 200 less the open ones, in which
-# the testbench itself fails because it starts rst_n and cfg_rst_n low at time zero and the
-# synchronizers' clear never sees a falling edge (run record "Weaknesses of revision A", section
-# Unit checks at power-up). bench-random-open runs those and fails until the testbench is mended.
+# a register before reset has set it fails here.
 design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("design.json"))$(1); \
 	print(value if isinstance(value, str) else " ".join(value))')
 
@@ -101,12 +98,9 @@ BENCH_SOURCES = $(wildcard tb/cells/*.sv) $(wildcard rtl/macros/*.sv) $(call des
 	$(call design_field,["bench"]["files"])
 BENCH_RANDOM_MODULE = $(call design_field,["top"])
 BENCH_RANDOM_TEST = workload
-BENCH_RANDOM_OPEN_SEEDS = 8 25 37 47 63 96 101 105 131 133 135 155 168 174
-BENCH_RANDOM_SEEDS = $(filter-out $(BENCH_RANDOM_OPEN_SEEDS),$(shell seq 1 200))
+BENCH_RANDOM_SEEDS = $(shell seq 1 200)
 
 bench-random: $(addprefix bench-random-,$(BENCH_RANDOM_SEEDS))
-
-bench-random-open: $(addprefix bench-random-,$(BENCH_RANDOM_OPEN_SEEDS))
 
 bench-random-files:
 	mkdir -p $(BENCH_BUILD)

@@ -336,3 +336,13 @@ not run, because the netlist did not change. The queue's check that a row is not
 and written in one cycle has no reset guard at all, since ``dpt_queue`` has no reset input. Its two
 valid inputs are cleared by the first reset edge, so it too could fire from random contents before
 that edge. It did not fire in the 1,000 seeds, and it is left as it is.
+
+Testbench reset start
+~~~~~~~~~~~~~~~~~~~~~
+
+The 14 seeds that still failed came from the testbench: it held ``rst_n`` and ``cfg_rst_n`` low from
+time zero, so the synchronizers' asynchronous clear never saw a falling edge, and registers that start
+random stayed so until the first clock. Both resets now start high and fall at 0.1 ns, before the
+first clock edge. ``make -k -j6 bench-random`` then passes all 200 seeds, and ``bench-random`` runs
+the whole sweep (the open list is gone). ``signoff run signoff/dpt.toml --only design,bench -j 4``
+passes 14 of 14 items each, with ``bench_cycles`` 5,230 as before.

@@ -47,8 +47,16 @@ module dpt_tb;
   // Clock and resets
   real period_ns = 0.943;
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+
+  // The resets fall just after time 0, so that the synchronizers' asynchronous clear sees an edge
+  // also when the registers start from random contents.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -1365,7 +1373,7 @@ module dpt_tb;
     end
     load_case();
 
-    // Both resets from time 0, released apart from the clock edges
+    // Both resets from 0.1 ns, released apart from the clock edges
     wait_cycles(8);
     raise_register_reset();
     raise_core_reset();

@@ -169,8 +169,5 @@ def bench_random_seeds(target):
     return [int(seed) for seed in re.findall(r"random_(\d+)\.log", result.stdout)]
 
 
-def test_bench_random_seeds_split_one_to_200():
-    passing = bench_random_seeds("bench-random")
-    open_seeds = bench_random_seeds("bench-random-open")
-    assert len(set(passing)) == 186 and len(set(open_seeds)) == 14
-    assert sorted(set(passing) | set(open_seeds)) == list(range(1, 201))
+def test_bench_random_runs_the_whole_sweep():
+    assert sorted(set(bench_random_seeds("bench-random"))) == list(range(1, 201))
