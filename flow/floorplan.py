@@ -124,9 +124,10 @@ def place_macros(width, height, sizes):
         macros.append(Macro(f"u_banks/u_bank_{index}/u_macro", "fakeram_256x128", x, bank_y, bank_w, bank_h, orientation))
         x += bank_w + (BANK_CHANNEL if orientation == "MY" else BANK_PAIR_GAP)
 
-    # Queue regfiles as two facing pairs on the south band, each pair astride a VSS bump column. Each
-    # regfile overlaps the outermost VSS strap under that column's pads by 0.3 um, which is enough for the
-    # grid to join its M8 straps to it.
+    # Queue regfiles on the south band in two pairs, each astride a VSS bump column. Each regfile overlaps
+    # the outermost VSS strap under that column's pads by 0.3 um, which is enough for the grid to join its
+    # M8 straps to it. The middle two face the queue manager between the pairs, the outer two face the
+    # channels on the columns.
     queue_x = []
     for column in (width / 2 - BUMP_PITCH / 2, width / 2 + BUMP_PITCH / 2):
         straps = [VSS_STRAP_OFFSET + k * STRAP_PITCH for k in range(int(width / STRAP_PITCH) + 1)]
@@ -145,7 +146,7 @@ def place_macros(width, height, sizes):
     ray_y = snap_up(tmax_y + file_h + 2 * HALO, ROW_HEIGHT)
     macros.append(Macro("u_engine/u_tmax/u_macro", "fakeregfile_64x64", tmax_x, tmax_y, file_w, file_h, "R0"))
     macros.append(Macro("u_engine/u_ray_state/u_macro", "fakeram7_64x256", ray_x, ray_y, ray_w, ray_h, "MY"))
-    for index, (x, orientation) in enumerate(zip(queue_x, ("MY", "R0", "MY", "R0"))):
+    for index, (x, orientation) in enumerate(zip(queue_x, ("MY", "MY", "R0", "R0"))):
         macros.append(Macro(f"u_engine/u_queue/u_queue_{index}/u_macro", "fakeregfile_64x64", x, tmax_y, file_w, file_h, orientation))
 
     for macro in macros:
