@@ -58,7 +58,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # it names the buffers again; the tool's skew bound (CTS_TOOL_ARGS) is set in tools/flow.mk.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -buf_list $(CTS_BUF_LIST) $(CTS_TOOL_ARGS)
-export HOLD_SLACK_MARGIN = 10
+# The sign-off reads hold on the input ports up to 6 ps worse than the flow's own analysis, so the
+# repair keeps 15 ps.
+export HOLD_SLACK_MARGIN = 15
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/scripts/global_route_post.tcl
