@@ -33,3 +33,5 @@ a3-grid-macrojoin (not kept),final (extracted),2,,,,24.6,0,5.0,0,0,route_a3.rst
 ir1-regfiles-astride-vss,final (extracted),2,,,,28.0,0,2.7,,0,ir_drop.rst
 ir5-macro-straps-over-rows,final (extracted),2,,,,31.2,0,1.3,,0,ir_drop.rst
 h10-hold-margin-10,final (extracted),2,,,,31.5,0,8.0,,0,ir_drop.rst
+or-queue-orientation,final (extracted),2,,,,20.3,0,6.8,,0,ir_drop.rst
+h15-hold-margin-15,final (extracted),2,,,,20.5,0,11.1,,0,ir_drop.rst
