@@ -135,8 +135,16 @@ Timing and routing
 The new floorplan routed with no violation. The flow's final timing at the slow corner gave +31.2 ps
 setup (the landed layout: +24.5 ps), and at the fast corner +1.3 ps hold on a scan shift path (landed:
 +5.0 ps). With the hold repair margin raised from 5 to 10 ps (run h10), hold ends at +8.0 ps and setup
-at +31.5 ps, for 1,052 more hold buffers. The whole sign-off of the release layout gives the figures
-that count.
+at +31.5 ps, for 1,052 more hold buffers.
+
+CI's floorplan check then failed on the orientation of the second and third queue regfiles: the placer
+had put most of their logic between the pairs, behind their pins. Turned to face it (run or), all four
+pass, and the sign-off's own timing (``--only slack,clocks``) gave +40.6 ps setup at SS but +3.9 ps hold
+at FF on an input port path (``disp_tdata[41]`` into the builder's skid register), which the flow read
+at over 6 ps. With a margin of 15 ps (run h15) the sign-off gives +35.7 ps setup at SS and +10.4 ps hold
+at FF, both better than the landed layout's +30.7 and +4.5 ps. The screening IR of run or matched run
+ir5 (cells 9.4 mV VDD and 11.7 mV VSS). The whole sign-off of the release layout gives the figures that
+count.
 
 Not checked
 -----------
