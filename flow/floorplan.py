@@ -98,6 +98,18 @@ def core_height_for(core_width):
     return snap_up(die_height - 2 * CORE_MARGIN, ROW_HEIGHT)
 
 
+def north_strip(core_width, frame_height, share, sizes):
+    """Whole rows that a strip along the north edge takes to give up share of the frame's free area."""
+    frame_free = core_width * frame_height - halo_area(sizes)
+    row_area = core_width * ROW_HEIGHT
+    rows = math.ceil(share * frame_free / row_area - 1e-9)
+    height = snap_down(frame_height - rows * ROW_HEIGHT, ROW_HEIGHT)
+    free = core_width * height - halo_area(sizes)
+    return {"share": share, "rows": rows, "height": round(rows * ROW_HEIGHT, 3),
+            "frame_free": round(frame_free, 1), "given_up": round(rows * row_area, 1), "free": round(free, 1),
+            "core_height": round(height, 3), "utilization": TARGET_UTILIZATION * frame_free / free}
+
+
 def place_macros(width, height, sizes):
     """Macro places in core coordinates (origin at the core's south-west corner)."""
     bank_w, bank_h = sizes["fakeram_256x128"]
@@ -304,6 +316,9 @@ def main():
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2, to size the core for 50%% utilization")
     parser.add_argument("--frame-height", type=float,
                         help="core height of the first outline, which fixes west, east and south pins")
+    parser.add_argument("--north-strip", type=float,
+                        help="share of the first outline's free area that a strip along the north edge takes; "
+                             "the core loses the fewest whole rows that give it up")
     args = parser.parse_args()
 
     sizes = read_macro_sizes(args.lef_dir)
@@ -318,6 +333,17 @@ def main():
     else:
         parser.error("give --core-width or --cell-area")
     frame = args.frame_height or height
+    utilization = TARGET_UTILIZATION
+    strip = None
+    if args.north_strip:
+        if args.core_height:
+            parser.error("--north-strip sets the core height itself")
+        strip = north_strip(width, frame, args.north_strip, sizes)
+        height = strip["core_height"]
+        utilization = strip["utilization"]
+        print(f"floorplan: north strip of {strip['rows']} rows ({strip['height']:.2f} um) gives up "
+              f"{strip['given_up']:.1f} of {strip['frame_free']:.1f} um2 of free area; core {width:.3f} x {height:.3f} um, "
+              f"{strip['free']:.1f} um2 free, starting utilization {100 * utilization:.2f}%")
     die_width = width + 2 * CORE_MARGIN
     die_height = height + 2 * CORE_MARGIN
 
@@ -340,12 +366,14 @@ def main():
         "core": [CORE_MARGIN, CORE_MARGIN, round(width + CORE_MARGIN, 3), round(height + CORE_MARGIN, 3)],
         "frame_die_height": round(frame + 2 * CORE_MARGIN, 3),
         "halo": HALO,
-        "utilization": TARGET_UTILIZATION,
+        "utilization": round(utilization, 4),
         "macros": [{"name": m.name, "master": m.master, "orientation": m.orientation, "pins": m.pin_side,
                     "box": [round(v + CORE_MARGIN, 3) for v in m.box()]} for m in macros],
         "blockages": [[round(v + CORE_MARGIN, 3) for v in box] for box in mouths],
         "pins": [{"edge": g["edge"], "patterns": g["patterns"]} for g in groups],
     }
+    if strip:
+        plan["north_strip"] = strip
     (out / "floorplan.json").write_text(json.dumps(plan, indent=1) + "\n")
 
 
