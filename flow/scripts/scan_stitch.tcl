@@ -59,6 +59,42 @@ proc snake {flops band_count} {
   return $result
 }
 
+# Flops in the order of a chain file, checked against the flops here and against the chain lengths
+# that this script gives the same count
+proc chain_file_order {path flops chain_count} {
+  set file [open $path]
+  set rows [lrange [split [string trim [read $file]] "\n"] 1 end]
+  close $file
+  set listed {}
+  set lengths [lrepeat $chain_count 0]
+  foreach row $rows {
+    lassign [split $row "\t"] chain position kind instance
+    if {$kind ne "flop"} continue
+    lappend listed [list $chain $position $instance]
+    lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+  }
+  set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $listed]] { lindex $entry 2 }]
+  set escaped {}
+  foreach flop $flops { dict set escaped [string map {\\ {}} [lindex $flop 0]] [lindex $flop 0] }
+  if {[llength $order] != [dict size $escaped] || [llength [lsort -unique $order]] != [llength $order]} {
+    error "scan_stitch: $path lists [llength $order] flops, the design has [dict size $escaped]"
+  }
+  set total [llength $order]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+    if {[lindex $lengths $chain] != $length} {
+      error "scan_stitch: chain $chain of $path has [lindex $lengths $chain] flops, not $length"
+    }
+  }
+  set result {}
+  foreach name $order {
+    if {![dict exists $escaped $name]} { error "scan_stitch: $name of $path is not a scan flop here" }
+    lappend result [dict get $escaped $name]
+  }
+  puts "scan_stitch: order of $path"
+  return $result
+}
+
 proc place_near {inst x y} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
@@ -87,8 +123,15 @@ foreach inst [$block getInsts] {
 set core_flops [dict get $flops core_clk]
 set cfg_flops [dict get $flops cfg_clk]
 
-# One order over the die with the cfg_clk flops at its end, so that at most one chain changes clock
-set order [concat [snake $core_flops [expr {2 * $chain_count}]] [snake $cfg_flops 4]]
+# One order over the die with the cfg_clk flops at its end, so that at most one chain changes clock.
+# SCAN_CHAIN_ORDER names the chain file of an earlier layout of the same netlist, whose chains are then
+# kept flop for flop: a new order would rewire the scan inputs, which an equivalence against that layout
+# does not accept.
+if {[info exists ::env(SCAN_CHAIN_ORDER)] && $::env(SCAN_CHAIN_ORDER) ne ""} {
+  set order [chain_file_order $::env(SCAN_CHAIN_ORDER) [concat $core_flops $cfg_flops] $chain_count]
+} else {
+  set order [concat [snake $core_flops [expr {2 * $chain_count}]] [snake $cfg_flops 4]]
+}
 set clock_of_flop {}
 foreach flop $core_flops { dict set clock_of_flop [lindex $flop 0] core_clk }
 foreach flop $cfg_flops { dict set clock_of_flop [lindex $flop 0] cfg_clk }
