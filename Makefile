@@ -3,10 +3,12 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/dpt.toml
+SIGNOFF_CONFIG_B = signoff/dpt-b.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci test model-test cases function early signoff signoff-record own-checks clean
+.PHONY: all ci test model-test cases function early signoff signoff-a signoff-b signoff-record signoff-record-b \
+	own-checks partial-b comparison clean
 
 all: place
 
@@ -32,12 +34,50 @@ early: place
 # The project's own checks on the layout
 own-checks: check-floorplan check-vt check-vt-final check-clocks-final scan-sim xcheck equiv
 
-# Whole sign-off of the routed design; signoff-record also renews runs/signoff.csv
-signoff: gds own-checks
+# Whole sign-off of both revisions, one after the other; each builds its layout to GDS and runs the
+# project's own checks first. Revision B needs revision A's routed layout, which its [frozen] table
+# compares it with.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-a || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	exit $$status
+
+signoff-a:
+	$(MAKE) --no-print-directory FLOW_VARIANT=a gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
 
+signoff-b:
+	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=b gds own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full-b
+
+# signoff-record renews revision A's rows of runs/signoff.csv, signoff-record-b revision B's
 signoff-record: gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full
+
+signoff-record-b:
+	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=b gds own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full-b
+
+# Layout groups of the sign-off on revision B, while working on it
+PARTIAL_B_GROUPS = lock,placement,macros,grid,routing,timing,clocks,equiv
+
+partial-b:
+	$(MAKE) --no-print-directory FLOW_VARIANT=a final
+	$(MAKE) --no-print-directory FLOW_VARIANT=b gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) --only $(PARTIAL_B_GROUPS) -j 4 --out $(SIGNOFF_OUT)/b-part
+
+# Pins and utilization of both revisions, from their layouts (doc/revision_comparison.rst)
+REVISION_RESULTS = build/flow/results/asap7/dpt
+
+comparison:
+	$(MAKE) --no-print-directory FLOW_VARIANT=a final
+	$(MAKE) --no-print-directory FLOW_VARIANT=b final
+	$(PYTHON) scripts/compare_revisions.py $(REVISION_RESULTS)/a $(REVISION_RESULTS)/b --lef-dir $(PLATFORM_DIR)/lef \
+		--source "\`\`make comparison\`\` on commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- flow tools || echo ' with local changes to the flow'), whose flow built both layouts" \
+		-o doc/revision_comparison.rst
 
 # Everything that CI runs on a landing
 ci: model-test xcheck function check-floorplan check-vt scan-sim equiv early
