@@ -904,18 +904,69 @@ Revision B
 
 In the next stepping the BVH traversal unit to the north grows, and revision
 B fits the block to a shorter outline. The new unit takes a strip along the
-north edge that removes one tenth of revision A's free core area. At the
-estimate that is 1,400 um2, a strip about 11 um tall, or 5.6% of the height.
-The width stays the same, so the outline drops to about 125 x 189 um (about
-1.51:1), and the starting utilization rises to 50 / 0.9 = 55.6%.
+north edge that removes one tenth of revision A's free core area. The strip
+is cut in whole rows, and the block keeps its width and its south-west
+corner.
+
+The strip is derived from revision A's frozen outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Value
+   * - Free area of revision A (core 139.104 x 225.18 um, 31,323.4 um2, less
+       the macros with their halos, 11,163.3 um2)
+     - 20,160.1 um2
+   * - One tenth of it
+     - 2,016.0 um2
+   * - One row across the core (139.104 x 0.27 um)
+     - 37.56 um2
+   * - Rows for one tenth (2,016.0 / 37.56 = 53.7), rounded up
+     - 54 rows, 14.58 um, which remove 2,028.1 um2
+   * - Core of revision B
+     - 139.104 x 210.60 um, 29,295.3 um2
+   * - Die of revision B, with the 2.16 um margin
+     - 143.424 x 214.92 um, 30,824.7 um2 (1.50:1)
+   * - Free area of revision B
+     - 18,132.0 um2
+   * - Scan netlist (10,072 um2) over that free area
+     - 55.5%
+
+The strip takes 6.4% of the die's height. We round the row count up, so that
+the new unit gets at least its tenth. 53 rows would leave it 25 um2 short.
+The floorplan check holds revision B's placed design to 50% x 20,160.1 /
+18,132.0 = 55.6% of the free area, within 5 points, which is the starting
+utilization of revision A carried to the smaller free area.
 
 The RTL, the constraints and the targets are frozen. Revision B starts from
-revision A's netlist, which it must stay equivalent to, and is floorplanned,
-placed and routed again. Macros may move. West, east and south pins keep
-their coordinates. North pins keep their order and move down with the
-edge.
+revision A's synthesized netlist, the same file, and must stay equivalent to
+it. The flow may only resize, buffer and place the cells again. It
+floorplans, places, builds the clock tree and routes the block afresh.
 
-Revision B is signed off with the ``dpt`` configuration and its revision B
-variant, which adds a frozen table against revision A's netlist and its own
-outline goal. Its run record compares the pin positions and the utilization
-of the two revisions.
+* Macros: the bank row keeps its 12 um builder band under the north edge, so
+  it moves down with the edge, from y = 131.232 um to 116.640 um. Revision
+  A's row lies 12 nm above the 131.220 um that its floorplan asks for, so
+  the move is 14.592 um and not 14.58 um. The ray-state RAM, the ``t_max``
+  regfile and the queue regfiles stay on the south band where revision A has
+  them, so the clip array between the bank row and the queue regfiles is
+  14.6 um shorter.
+* Pins: west, east and south pins keep their exact coordinates. North pins
+  keep their order, layer and x coordinates, and move down 14.58 um with the
+  edge.
+* Scan chains: the 16 chains keep revision A's order, flop for flop. A
+  chain order taken from revision B's own placement would rewire the scan
+  inputs, which is more than resizing and buffering.
+* Bumps: the parent's bump array does not move. Revision B is fed from the
+  bumps at revision A's coordinates, less those whose pads miss the shorter
+  die. The top VDD row, 214.75 um above the south edge, now lies on the north
+  edge and feeds only the straps below it.
+
+Revision B has a sign-off configuration of its own. It shares revision A's
+limits and settings, has its own bump feed points and goals for its die area
+and outline, and adds a frozen table against revision A's routed layout. That
+table holds the logic (sizes and buffers may differ), the ports and the order
+of the pins along each edge. The page "Pins and utilization of revisions A
+and B" compares the pin positions and the utilization of the two routed
+layouts.
