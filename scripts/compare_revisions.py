@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import re
 import sys
+import textwrap
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -166,6 +167,17 @@ def span(low, high):
     return f"{low:.3f}" if low == high else f"{low:.3f} to {high:.3f}"
 
 
+def wrapped(lines, width=100):
+    """Paragraph lines folded to width; table rows and list items stay as they are."""
+    out = []
+    for line in lines:
+        if len(line) > width and not line.startswith((" ", "*", ".")):
+            out.extend(textwrap.wrap(line, width, break_on_hyphens=False))
+        else:
+            out.append(line)
+    return out
+
+
 def write_report(areas, pin_rows, problems, source):
     title = "Pins and utilization of revisions A and B"
     lines = [title, "=" * len(title), ""]
@@ -242,7 +254,7 @@ def write_report(areas, pin_rows, problems, source):
     else:
         lines += ["The comparison passes: no west, east or south pin moved, and the north pins kept their "
                   "edge, layer and order.", ""]
-    return "\n".join(lines)
+    return "\n".join(wrapped(lines))
 
 
 def main():
