@@ -227,7 +227,7 @@ def write_report(areas, pin_rows, problems, source):
 
     lines += ["Pins", "----", "",
               "Each group is given with its edge, its layer and the span of its pins along the edge in "
-              "die coordinates. The difference is the largest distance that one pin of the group moved.", ""]
+              "die coordinates. The last column gives the largest distance that one pin of the group moved.", ""]
     header = ["Pins", "Edge", "Layer (A, B)", "Span in A (um)", "Span in B (um)", "Largest move (x, y) (um)"]
     rows = []
     for row in pin_rows:
