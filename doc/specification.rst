@@ -958,6 +958,10 @@ floorplans, places, builds the clock tree and routes the block afresh.
 * Scan chains: the 16 chains keep revision A's order, flop for flop. A
   chain order taken from revision B's own placement would rewire the scan
   inputs, which is more than resizing and buffering.
+* Clock tree: revision B builds its tree from ``BUFx16f`` in SLVT. With
+  revision A's ``BUFx12`` its routed insertion delay came to 303 ps, over
+  the 300 ps of the Clocking chapter. The taps of the SRAM clocks stay 45 to
+  58 ps ahead of the registers.
 * Bumps: the parent's bump array does not move. Revision B is fed from the
   bumps at revision A's coordinates, less those whose pads miss the shorter
   die. The top VDD row, 214.75 um above the south edge, now lies on the north
