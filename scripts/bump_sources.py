@@ -3,8 +3,8 @@
 
 Each rail has bumps on a 50 um pitch, VSS offset by half a pitch in both directions from VDD, with the
 pattern centred on the die. A bump is modelled as points on the M9 straps of its net under its 16 um
-pad: eight points, 2 um apart, along each strap that the pad covers. A shorter outline that keeps the south-west
-corner is fed from the same array, still centred on the first die (--array-def).
+pad: eight points, 2 um apart, along each strap that the pad covers. A shorter outline that keeps the
+south-west corner is fed from the same array, still centred on the first die (--array-def).
 """
 
 import argparse
