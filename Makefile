@@ -8,7 +8,7 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci test model-test cases function early signoff signoff-a signoff-b signoff-record signoff-record-b \
-	own-checks partial-b comparison clean
+	own-checks partial-b comparison clean signoff-record-a
 
 all: place
 
@@ -46,21 +46,22 @@ signoff:
 
 signoff-a:
 	$(MAKE) --no-print-directory FLOW_VARIANT=a gds own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full
 
 signoff-b:
 	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
 	$(MAKE) --no-print-directory FLOW_VARIANT=b gds own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full-b
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-b
 
-# signoff-record renews revision A's rows of runs/signoff.csv, signoff-record-b revision B's
-signoff-record: gds own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full
+# The same with --record, which renews each revision's rows of runs/signoff.csv
+signoff-record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+
+signoff-record-a:
+	$(MAKE) --no-print-directory signoff-a SIGNOFF_FLAGS=--record
 
 signoff-record-b:
-	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
-	$(MAKE) --no-print-directory FLOW_VARIANT=b gds own-checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/full-b
+	$(MAKE) --no-print-directory signoff-b SIGNOFF_FLAGS=--record
 
 # Layout groups of the sign-off on revision B, while working on it
 PARTIAL_B_GROUPS = lock,placement,macros,grid,routing,timing,clocks,equiv
