@@ -299,8 +299,7 @@ unit (the LAUDATION-DPT specification, section Revision B). West, east and
 south pins keep their coordinates, and north pins keep their order, layer
 and x coordinates and move down with the edge. The strip takes one tenth of
 revision A's free core area, about 14.5 um over the 139.104 um core width if
-no macro stands in it. The revision B column is filled from revision B's
-run record. ``make views-check FLOW_VARIANT=b`` holds revision B's abstract
+no macro stands in it. ``make views-check FLOW_VARIANT=b`` holds revision B's abstract
 to this rule against revision A's and prints how far the north pins moved.
 
 .. list-table::
@@ -312,69 +311,75 @@ to this rule against revision A's and prints how far the north pins moved.
      - Revision B
    * - Die (um)
      - 143.424 x 229.500
-     -
+     - 143.424 x 214.920
    * - North pins, y (um)
      - 229.500
-     -
+     - 214.920
    * - North pins, x of ``disp_tvalid`` and ``disp_tdata[127]`` (um)
      - 56.124, 87.324
-     -
+     - 56.124, 87.324
    * - West, east and south pins
      - as in the table above
-     -
+     - as in the table above, unmoved
    * - Supply straps on M9, y span (um)
-     - about 2.1 to 227.4
-     -
+     - 2.12 to 227.38
+     - 2.12 to 212.80
+
+The strip is 54 rows, 14.58 um, which the pin comparison of the two routed
+layouts confirms pin by pin (``doc/revision_comparison.rst``, written by
+``make comparison``).
 
 Power
 -----
 
-The block's supply pins are its M9 vertical straps, 26 for ``VDD`` and 26
-for ``VSS``, each 1.6 um wide and running the height of the core. M8
-horizontal straps join them into a mesh, and via stacks reach down to the M1
-and M2 cell rails at every crossing. The block's signals use M1 to M7, and
-its abstract blocks every layer from M1 to M9 over the whole die, so the
-parent does not route across the block and reaches the straps from above.
+The block's supply pins are its M9 vertical straps, 25 for ``VDD`` and 26
+for ``VSS``, each 1.6 um wide and running the height of the core. M8 copies
+of the cell rails and the macros' M8 straps join them into a mesh, and via
+stacks reach down to the M1 and M2 cell rails at every crossing. The block's
+signals use M1 to M7, and its abstract blocks every layer from M1 to M9 over
+the whole die, so the parent does not route across the block and reaches the
+straps from above.
 
 For the static IR-drop analysis each rail is fed from bumps on a 50 um pitch.
-The VDD bumps form a square grid centred on the die, and the VSS bumps the
-same grid shifted by 25 um east and north. Each bump is modelled as three
-points, 6 um apart north to south, on every M9 strap of its net under its
-16 um pad (``make bumps`` writes them into the sign-off configuration). The
-parent must place its bumps over the block on that pitch or finer.
+The VDD bumps form a square grid centred on revision A's die, and the VSS
+bumps the same grid shifted by 25 um east and north. Each bump is modelled as
+eight points, 2 um apart north to south, on every M9 strap of its net under
+its 16 um pad (``make bumps`` writes them into the sign-off configuration).
+The straps are placed so that VSS straps lie under the pads at both die
+edges, and the queue regfiles sit on the VSS bump columns (the LAUDATION-DPT
+specification, section Power grid). The parent must place its bumps over the
+block on that array. Revision B keeps the south-west corner, so it is fed
+from the same bumps at revision A's coordinates, less the points that its
+shorter die no longer holds.
 
 The IR-drop limit of the specification is 3% of the 0.7 V supply per rail,
 21 mV. The block is flat, so the whole of it is the block's share, measured
-from the modelled pads down to the cell rails. Any drop in the package, the
-bumps or the parent's metal above the M9 straps is not in that figure and
-adds to it. The block does not meet its share yet. Run record "Sign-off of
-revision A" gives:
+from the modelled pads down to the cell rails and the macros' supply pins.
+Any drop in the package, the bumps or the parent's metal above the M9 straps
+is not in that figure and adds to it. The release sign-off gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At the cells
-     - At the regfile nodes
+     - Revision A
+     - Revision B
    * - ``VDD``
-     - 15.1 mV (2.2%)
-     - 37.2 mV (5.3%)
+     - @A_VDD@
+     - @B_VDD@
    * - ``VSS``
-     - 26.0 mV (3.7%)
-     - 55.5 mV (7.9%)
+     - @A_VSS@
+     - @B_VSS@
 
-The regfile nodes carry each regfile's whole current at the macro's centre,
-and that current is five times what the specification assumes, so those
-figures are pessimistic. Until the VSS rail is closed, the parent should
-allow 26 mV on VSS and 15 mV on VDD inside the block at the cells on top of
-its own drop.
+The worst point of each rail is a node of a regfile's M4 supply strips,
+where the analysis draws that regfile's current.
 
-On the sign-off's workload test the block draws 90.5 mW, of which 65.2 mW is
-in the ten macros (run record "Sign-off of revision A"). The macro power is
-the Liberty power of the kit's fake SRAM views, which have a typical corner
-only, plus the specification's assumption for each macro, so it is an
-overestimate. The specification's own estimate is about 40 mW, 21 mW of it
-in the macros (the LAUDATION-DPT specification, section Sizing).
+On the sign-off's workload test the block draws @A_POWER@ mW in revision A
+and @B_POWER@ mW in revision B, of which about 65.2 mW is in the ten macros.
+The macro power is the Liberty power of the kit's fake SRAM views, which
+have a typical corner only, plus the specification's assumption for each
+macro, so it is an overestimate (the LAUDATION-DPT specification, section
+Power). The IR-drop figures rest on the same power.
 
 Hand-off views
 --------------
@@ -454,11 +459,12 @@ Figures from the layout
    * - Outline, cell count and utilization of revision A
      - "Revision A at the freeze outline" and "RTL freeze"
    * - Timing, IR drop and block power
-     - "Sign-off of revision A"
+     - "Release sign-off of revisions A and B"
    * - Clock insertion delay and skew
      - "Revision A at the freeze outline" and "Sign-off of revision A"
    * - Pin coordinates, layers, supply pins and the views' timing
      - "Hand-off views of revision A read back"
    * - Outline, utilization and pin positions of revision B against
        revision A
-     - The run record of revision B
+     - "Revision B on the shorter outline" and the generated comparison
+       ``doc/revision_comparison.rst``
