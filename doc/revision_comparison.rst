@@ -6,7 +6,7 @@ that the BVH traversal unit takes. West, east and south pins must keep their coo
 pins their order and layer, moving down with the edge. This page compares the two routed layouts pin
 by pin and gives the utilization of each.
 
-It was written by ``scripts/compare_revisions.py`` (``make comparison`` on commit d1be37d, whose
+It was written by ``scripts/compare_revisions.py`` (``make comparison`` on commit 0a370f0, whose
 flow built both layouts), and is not edited by hand.
 
 Outline and utilization
@@ -48,25 +48,25 @@ is the core less every macro grown by its halo.
      - 10,071.7
      - +0.0
    * - Cell area of the placed design (um2)
-     - 10,433.1
-     - 10,428.9
-     - -4.2
+     - 10,415.8
+     - 10,422.3
+     - +6.4
    * - Cell area of the final design (um2)
-     - 11,151.2
-     - 11,445.0
-     - +293.7
+     - 11,675.8
+     - 11,699.8
+     - +24.0
    * - Utilization of the scan netlist
      - 50.0%
      - 55.5%
      - +5.6 points
    * - Utilization of the placed design
-     - 51.8%
+     - 51.7%
      - 57.5%
      - +5.8 points
    * - Utilization of the final design
-     - 55.3%
-     - 63.1%
-     - +7.8 points
+     - 57.9%
+     - 64.5%
+     - +6.6 points
 
 Pins
 ----
