@@ -310,6 +310,31 @@ draft of that small block, a NAND gate sat right at two inputs, and the model's 
 was 5.4 ps more pessimistic than the flat timing. In our block every connected input drives a single
 buffer or inverter, and there the two agree to 0.01 ps, so the small block got input buffers too.
 
+Both revisions on the release layouts
+-------------------------------------
+
+``make views views-check`` was run again for both revisions on the layouts of commit 0a370f0 (the
+new floorplan and grid, hold margin 15 ps, port buffers put back), the same layouts that the release
+sign-off judged. Revision A passes:
+
+.. code-block:: text
+
+   check_views: LEF: 633 signal pins, size 143.424 x 229.500 um, obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
+   check_views: Liberty slow: 633 pins, 419 with arcs, clock pins clk
+   check_views: PASS, 1668 port figures at fast and slow within 1 ps
+
+Revision B's LEF, GDS and pins pass, with its 131 north pins 14.580 um lower than revision A's and
+every other pin where it was, but its slow model misses the tolerance on one port:
+
+.. code-block:: text
+
+   check_views: reference: 633 pins compared ({'south': 144, 'north': 131, 'west': 292, 'east': 66}), height 214.920 um against 229.500 um, north pins moved by -14.580 um
+   check_views: timing slow: csr_rdata[29] max slack -320.33 ps in the model, -321.50 ps in the block (+1.16 ps, tolerance 1 ps)
+   check_views: FAIL, 1 misses
+
+The model is 1.16 ps optimistic on that register output at the slow corner. It stays a listed miss;
+the tolerance was not changed.
+
 Not checked
 -----------
 
@@ -322,7 +347,6 @@ Not checked
   slow model under the scratch top: they take 106 pins, move the setup slack of ``csr_rdata[12]``
   by one core period (from -401.80 to +541.20 ps in the check's frame) and leave hold and
   ``csr_phase`` as they were. They were not compared with the block's own ``cfg_clk`` timing.
-* Revision B has no views yet, so the pin rule against revision A ran on the small block only.
 * Only the layout tool read the views. No parent placed the block, routed to its pins or connected
   its supply straps, so the obstructions were not tried by a router.
 * The SRAM views have a typical corner only, so every figure through an SRAM is an estimate.
