@@ -111,7 +111,7 @@ revision A (run record "Sign-off of revision A") and the fix is in the frozen RT
        and M8 joins them into a mesh. The estimate includes about 19 mW of
        cells, and each bump is modelled over its 16 um pad.
      - sign-off grid and IR checks of the first full pass
-     - open: the grid check passes, but fed from the bump array the drop is 2.2% on VDD and 3.7% on VSS at the cells, and more at the macros' nodes (run record "Sign-off of revision A")
+     - closed: fed from the bump array, the grid and the regfiles' places follow the bumps, and the drop is 2.42% on VDD and 2.16% on VSS on revision A, 2.39% and 2.24% on revision B (run records "Static IR drop of revision A" and "Release sign-off of revisions A and B")
    * - R10
      - About 1,462 SRAM inputs with 55 ps of hold after derating, and the
        scan paths, needed roughly 9,800 hold buffers that were in neither

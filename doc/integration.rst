@@ -365,17 +365,17 @@ is not in that figure and adds to it. The release sign-off gives:
      - Revision A
      - Revision B
    * - ``VDD``
-     - @A_VDD@
-     - @B_VDD@
+     - 17.0 mV (2.42%)
+     - 16.7 mV (2.39%)
    * - ``VSS``
-     - @A_VSS@
-     - @B_VSS@
+     - 15.2 mV (2.16%)
+     - 15.7 mV (2.24%)
 
 The worst point of each rail is a node of a regfile's M4 supply strips,
 where the analysis draws that regfile's current.
 
-On the sign-off's workload test the block draws @A_POWER@ mW in revision A
-and @B_POWER@ mW in revision B, of which about 65.2 mW is in the ten macros.
+On the sign-off's workload test the block draws 91.3 mW in revision A
+and 91.6 mW in revision B, of which about 65.2 mW is in the ten macros.
 The macro power is the Liberty power of the kit's fake SRAM views, which
 have a typical corner only, plus the specification's assumption for each
 macro, so it is an overestimate (the LAUDATION-DPT specification, section

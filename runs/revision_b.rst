@@ -265,22 +265,49 @@ The equivalence check of the placed netlist with the RTL, with ``scan_en`` at 0,
 floorplan check's target is revision A's 50% carried to the smaller free area, 55.6%, which it prints
 rounded.
 
+On the new floorplan and grid
+-----------------------------
+
+Revision A's power grid and queue regfiles then moved for the IR drop (run record "Static IR drop of
+revision A"), and the hold repair margin went to 15 ps and ports left on logic get their buffer back.
+Revision B takes all of that with its own settings above. Built again from commit 0a370f0, it routes
+with no violation, the bank row still moving down with the north edge and the south row where
+revision A has it. Its partial sign-off (``--only electrical,slack,frozen``) passed with +26.9 ps setup
+at SS and +5.8 ps hold at FF, and the frozen check with 0 changes in logic, ports and pin order. Its
+bump feed points come from revision A's array with ``--array-def``: 315 VDD points (360 on revision A)
+and the same 256 VSS points, and power and IR drop passed there (91.5 mW).
+
+The release sign-off of both revisions is in the run record "Release sign-off of revisions A and B".
+For revision B it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B
+   * - Setup, functional mode, SS / TT / FF (ps)
+     - +26.9 / +225.5 / +281.3
+   * - Hold, functional mode, SS / TT / FF (ps)
+     - +27.2 / +17.3 / +6.3
+   * - Scan shift, setup at SS / hold at FF (ps)
+     - +4,848 / +5.8
+   * - IR drop, VDD / VSS
+     - 2.39% (16.7 mV) / 2.24% (15.7 mV), both at a regfile's supply strips
+   * - Power on the workload
+     - 91.6 mW
+   * - Register clock skew and insertion at SS (own check)
+     - 17.9 ps, 278.4 ps
+   * - Frozen against revision A's placed layout
+     - 0 changes in logic, ports and pin order
+   * - Utilization of the free area: scan netlist, placed, final
+     - 55.5%, 57.5%, 64.5% (``doc/revision_comparison.rst``)
+
 What is open
 ------------
 
-No whole sign-off of revision B has been run. The groups that the partial runs left out are the
-function checks (design, bench, coverage, mutants, gatesim), size, rtl, structure, crossings,
-antenna, power, ir, drc, lvs, rebuilt, levels, goals, faults and record. The RTL and the testbench are
-revision A's, so its open mutants item (25 of 30 caught) stands for revision B as well, under the
-same pending row.
-
-* The record check has no rows for ``dpt-b`` in ``runs/signoff.csv``. A pending row says so until the
-  first whole run with ``--record`` (``make signoff-record-b``) writes them.
-* The IR drop of revision B has not been analysed. It is fed from revision A's bump array, which on
-  the shorter die gives 117 VDD points (135 on revision A) and the same 84 VSS points. Revision A
-  already misses the 3% limit on VSS.
-* Hold in the functional mode at FF is +1.7 ps, on the input ``ray_data[20]`` into its port register,
-  against +4.5 ps on revision A. It passes, but with less margin than revision A had.
-* The outline goals (die area, width and height) were met in a ``--only frozen,placement,goals`` run
-  on an earlier revision B layout of the same outline. That run errored on the throughput goals,
-  whose bench figures it did not have, and the goals were not run on this layout.
+The RTL and the testbench are revision A's, so its open mutants item (25 of 30 caught) stands for
+revision B as well, under the pending row ``dpt-b:mutants``. The read-back of revision B's views
+misses its 1 ps tolerance on one port (run record "Hand-off views of revision A read back", section
+Both revisions on the release layouts). The first whole run failed its record check only because the
+pending row that stood in for revision B's missing rows of ``runs/signoff.csv`` had nothing under it
+once that run wrote them; the row went with those rows.
