@@ -7,17 +7,39 @@ dpt-a,bench_loaded_cycles,4626
 dpt-a,bench_loaded_steps,2313
 dpt-a,bench_step_latency,9
 dpt-a,build_cycles_per_triangle,64.6667
-dpt-a,cell_area_um2,11151.2
+dpt-a,cell_area_um2,11675.8
 dpt-a,core_area_um2,31323.4
 dpt-a,die_area_um2,32915.8
 dpt-a,excepted_endpoints,24
 dpt-a,exceptions,8
-dpt-a,hold_slack_ns,0.004533
+dpt-a,hold_slack_ns,0.006013
 dpt-a,max_delays_ns,4.4715
 dpt-a,node_step_rate,1
 dpt-a,period_ns,0.943
-dpt-a,power_mw,90.4708
-dpt-a,setup_slack_ns,0.030654
+dpt-a,power_mw,91.3031
+dpt-a,setup_slack_ns,0.038494
 dpt-a,synth_cells,58622
 dpt-a,timed_endpoints,60408
-dpt-a,wire_length_um,518144
+dpt-a,wire_length_um,528912
+dpt-b,bench_build_cycles,582
+dpt-b,bench_build_triangles,9
+dpt-b,bench_clip_lanes,2
+dpt-b,bench_cycles,5230
+dpt-b,bench_loaded_cycles,4626
+dpt-b,bench_loaded_steps,2313
+dpt-b,bench_step_latency,9
+dpt-b,build_cycles_per_triangle,64.6667
+dpt-b,cell_area_um2,11699.8
+dpt-b,core_area_um2,29295.3
+dpt-b,die_area_um2,30824.7
+dpt-b,excepted_endpoints,24
+dpt-b,exceptions,8
+dpt-b,hold_slack_ns,0.00576
+dpt-b,max_delays_ns,4.4715
+dpt-b,node_step_rate,1
+dpt-b,period_ns,0.943
+dpt-b,power_mw,91.5525
+dpt-b,setup_slack_ns,0.02692
+dpt-b,synth_cells,58622
+dpt-b,timed_endpoints,60408
+dpt-b,wire_length_um,536572
