@@ -137,8 +137,10 @@ def run_session(options, mode, out, **settings):
         result = subprocess.run([options.exe, "-exit", "-no_splash", str(TCL)], env=environment,
                                 stdout=handle, stderr=subprocess.STDOUT, timeout=options.timeout)
     if result.returncode != 0 or not out.exists():
-        tail = log.read_text().splitlines()[-5:]
-        raise ViewError(f"the {mode} session ended with exit {result.returncode} (log {log}): " + " | ".join(tail))
+        lines = log.read_text().splitlines()
+        told = [line.split("FAIL, ", 1)[1] for line in lines if line.startswith("check_views: FAIL, ")]
+        raise ViewError(f"the {mode} session ended with exit {result.returncode} (log {log}): "
+                        + " | ".join(told or lines[-5:]))
     return out
 
 
@@ -208,17 +210,56 @@ def check_lef(lef_dump, flat_dump, ports, misses, notes):
         len(signals), *(size or (0, 0)), " ".join(sorted({shape[0] for shape in obstructions}))))
 
 
-def check_files(views, modes, others, misses, notes):
+def delivered_name(source, corner):
+    return f"{Path(source).stem}_{corner}.sdc"
+
+
+def command_names(text):
+    return {command.split()[0] for command in commands(text)} - {"set", "proc", "source", "current_design"}
+
+
+def check_files(views, modes, corners, others, misses, notes):
+    """Each mode's SDC at each corner stands alone and keeps every kind of command of its source."""
     for source in modes:
-        copy = views / Path(source).name
-        if not copy.exists():
-            misses.append(f"views: no constraints {copy.name}")
-        elif copy.read_bytes() != Path(source).read_bytes():
-            misses.append(f"views: {copy.name} differs from {source}")
+        if (views / Path(source).name).exists():
+            misses.append(f"views: {Path(source).name} is the flow's own SDC, which needs the sign-off's procedures")
+        wanted = command_names(Path(source).read_text())
+        for corner in corners:
+            path = views / delivered_name(source, corner)
+            if not path.exists():
+                misses.append(f"views: no constraints {path.name}")
+                continue
+            text = path.read_text()
+            for number, line in enumerate(text.splitlines(), 1):
+                if re.match(r"\s*source\b", line) or "-reference_pin" in line:
+                    misses.append(f"views: {path.name} line {number} leans on the block's inside: {line.strip()}")
+            lost = sorted(wanted - command_names(text))
+            if lost:
+                misses.append(f"views: {path.name} lost {' '.join(lost)} of {Path(source).name}")
     for name in others:
         if not (views / name).exists() or (views / name).stat().st_size == 0:
             misses.append(f"views: {name} missing or empty")
-    notes.append(f"views: {len(modes)} mode constraints and {len(others)} other views looked for")
+    notes.append(f"views: {len(modes) * len(corners)} mode constraints and {len(others)} other views looked for")
+
+
+def compare_constraints(name, source, delivered, tolerance, misses, notes):
+    """Slack of every port under the delivered SDC against the same under the mode's own SDC."""
+    largest, count = 0.0, 0
+    for key in sorted(source):
+        own, given = source[key], delivered.get(key)
+        if own is None and given is None:
+            continue
+        if own is None or given is None:
+            where = "the mode's own SDC" if own is not None else "the delivered SDC"
+            misses.append(f"SDC {name}: {key[0]} {key[1]} has a path only under {where}")
+            continue
+        difference = given["slack"] - own["slack"]
+        largest = max(largest, abs(difference))
+        count += 1
+        if abs(difference) > tolerance:
+            misses.append(f"SDC {name}: {key[0]} {key[1]} slack {given['slack']:.3f} ps delivered, "
+                          f"{own['slack']:.3f} ps under the mode's own SDC ({difference:+.3f} ps)")
+    notes.append(f"SDC {name}: {count} port figures, largest difference {largest:.3f} ps")
 
 
 def pin_edges(size, shapes):
@@ -373,7 +414,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--tolerance-ps", type=float, required=True)
     parser.add_argument("--mode-sdc", action="append", default=[],
-                        help="constraints of a mode, whose copy must stand unchanged among the views")
+                        help="constraints of a mode, delivered for each corner as MODE_CORNER.sdc")
+    parser.add_argument("--sdc-tolerance-ps", type=float, required=True,
+                        help="largest slack difference at a port between a delivered SDC and its source")
     parser.add_argument("--file", action="append", default=[], help="another view that must be there and not empty")
     parser.add_argument("--allow", action="append", default=[], metavar="PORT:DELAY",
                         help="a port and delay kind (max or min) whose difference is printed, not judged")
@@ -396,7 +439,8 @@ def main():
         (out / "top.sdc").write_text(top_sdc)
         (out / "top.v").write_text(scratch_top(options.top, buses))
         notes.append(f"netlist: {len(ports)} port bits; {len(dropped)} constraint commands left out at the top")
-        check_files(views, options.mode_sdc, options.file, misses, notes)
+        corners = [corner for corner, _ in options.corner]
+        check_files(views, options.mode_sdc, corners, options.file, misses, notes)
 
         lef_dump = run_session(options, "lef", out / "lef.tsv", tech_lef=options.tech_lef,
                                lef=views / f"{options.top}.lef")
@@ -417,6 +461,18 @@ def main():
             check_liberty(corner, model, ports, options.top, flat, misses, notes)
             compare_timing(corner, flat, read_timing(model_dump), options.tolerance_ps, allowed, rows, misses,
                            notes)
+            for source in options.mode_sdc:
+                name = f"{Path(source).stem} {corner}"
+                delivered = views / delivered_name(source, corner)
+                if not delivered.exists():
+                    continue
+                settings = dict(lefs=options.lefs, libs=libs, design=options.design, spef=options.spef)
+                own = run_session(options, "constraints", out / f"own_{Path(source).stem}_{corner}.txt",
+                                  sdc=source, helper=1, **settings)
+                given = run_session(options, "constraints", out / f"delivered_{Path(source).stem}_{corner}.txt",
+                                    sdc=delivered, helper=0, **settings)
+                compare_constraints(name, read_timing(own), read_timing(given), options.sdc_tolerance_ps, misses,
+                                    notes)
     except (ViewError, OSError, subprocess.TimeoutExpired) as error:
         print(f"check_views: FAIL, {error}")
         return 1

@@ -81,6 +81,28 @@ switch $mode {
     report_ports $out
   }
 
+  constraints {
+    # The routed block under a mode's SDC. The mode's own SDC gets the sign-off's procedures with the tree
+    # marked as built, as in sign-off. A delivered SDC is read where no file can be sourced.
+    foreach lef [setting VIEW_CHECK_LEFS] { read_lef $lef }
+    foreach lib [setting VIEW_CHECK_LIBS] { read_liberty $lib }
+    set design [setting VIEW_CHECK_DESIGN]
+    if {[file extension $design] eq ".def"} { read_def $design } else { read_db $design }
+    if {[setting VIEW_CHECK_SPEF] ne ""} { read_spef [setting VIEW_CHECK_SPEF] }
+    if {[setting VIEW_CHECK_HELPER] eq "1"} {
+      set ::clock_tree_built 1
+    } else {
+      rename source {}
+      proc source {args} {
+        puts "check_views: FAIL, [setting VIEW_CHECK_SDC] sources [lindex $args end], which the integration team does not have"
+        exit 1
+      }
+    }
+    read_sdc [setting VIEW_CHECK_SDC]
+    set_propagated_clock [all_clocks]
+    report_ports $out
+  }
+
   model {
     # The timing model alone under a scratch top
     read_liberty [setting VIEW_CHECK_MODEL]

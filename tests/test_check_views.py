@@ -44,11 +44,10 @@ def write_gds(folder, skip=()):
 
 
 def write_views(folder, design):
-    result = make(f"{folder}/view_case_slow.lib", f"{folder}/view_case_fast.lib", VIEW_DIR=folder,
-                  VIEW_DESIGN=design)
+    targets = [f"{folder}/view_case_{corner}.{kind}" for corner in ("slow", "fast") for kind in ("lib", "sdc")]
+    result = make(*targets, VIEW_DIR=folder, VIEW_DESIGN=design)
     assert result.returncode == 0, result.stdout + result.stderr
     shutil.copy(CASE / "view_case.v", folder)
-    shutil.copy(CASE / "view_case.sdc", folder)
     write_gds(folder)
     return folder
 
@@ -99,6 +98,8 @@ def test_sound_views_pass(views):
     status, output = check(views)
     assert status == 0, output
     assert "check_views: PASS, 20 port figures at fast and slow within 1 ps" in output
+    assert re.search(r"SDC view_case slow: 10 port figures, largest difference 0\.00\d ps", output), output
+    assert re.search(r"SDC view_case fast: 10 port figures, largest difference 0\.00\d ps", output), output
     assert "LEF: power pin VDD, {'M9': 1} shapes" in output
     assert "GDS: top cell view_case, 20.000 x 20.000 um, 11 labels" in output
 
@@ -169,11 +170,50 @@ def test_gds_without_a_pin_label_fails(views, tmp_path):
     assert "GDS: no label for pin out_z" in output
 
 
-def test_changed_mode_constraints_fail(views, tmp_path):
-    folder = faulty_copy(views, tmp_path, "view_case.sdc", lambda text: text.replace("-max 400", "-max 450"))
+def test_delivered_constraints_place_budgets_at_the_registers(views):
+    text = (views / "view_case_slow.sdc").read_text()
+    assert "source" not in re.sub(r"^#.*$", "", text, flags=re.M)
+    assert "reference_pin" not in text
+    budget = re.search(r"set_input_delay (\S+) -clock \[get_clocks \{core_clk\}\] -max -add_delay "
+                       r"\[get_ports \{in_a\}\]", text)
+    assert budget and float(budget.group(1)) > 300, text
+    for command in ("create_clock", "set_clock_uncertainty", "set_timing_derate", "set_driving_cell", "set_load"):
+        assert command in text
+
+
+def test_constraints_that_source_the_helper_fail(views, tmp_path):
+    folder = faulty_copy(views, tmp_path, "view_case_slow.sdc", lambda text: (CASE / "view_case.sdc").read_text())
     status, output = check(folder)
     assert status != 0
-    assert "views: view_case.sdc differs from" in output
+    assert "view_case_slow.sdc sources /opt/signoff/sdc.tcl, which the integration team does not have" in output
+
+
+def test_constraints_with_a_moved_budget_fail(views, tmp_path):
+    def later(text):
+        line = re.search(r"set_input_delay (\S+) (-clock \S+ \S+ -max -add_delay \[get_ports \{in_a\}\])", text)
+        return text.replace(line.group(0), f"set_input_delay {float(line.group(1)) + 5:.4f} {line.group(2)}")
+
+    folder = faulty_copy(views, tmp_path, "view_case_fast.sdc", later)
+    status, output = check(folder)
+    assert status != 0
+    assert re.search(r"SDC view_case fast: in_a max slack .* \(-5\.000 ps\)", output), output
+
+
+def test_constraints_without_derates_fail(views, tmp_path):
+    folder = faulty_copy(views, tmp_path, "view_case_slow.sdc",
+                         lambda text: re.sub(r"^set_timing_derate.*\n", "", text, flags=re.M))
+    status, output = check(folder)
+    assert status != 0
+    assert "views: view_case_slow.sdc lost set_timing_derate of view_case.sdc" in output
+
+
+def test_copy_of_the_flow_constraints_fails(views, tmp_path):
+    folder = tmp_path / "views"
+    shutil.copytree(views, folder)
+    shutil.copy(CASE / "view_case.sdc", folder)
+    status, output = check(folder)
+    assert status != 0
+    assert "views: view_case.sdc is the flow's own SDC" in output
 
 
 def test_missing_model_fails(views, tmp_path):

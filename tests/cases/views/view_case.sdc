@@ -12,7 +12,7 @@ set_timing_derate -early 0.95 -cell_delay $flops
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-proc at_mean_arrival {clock} { list -clock $clock }
+source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set_input_delay {*}$core -max 300 [get_ports {in_a in_b[*] in_spare}]
 set_input_delay {*}$core -min 0 [get_ports {in_a in_b[*] in_spare}]
