@@ -206,6 +206,7 @@ def check_lef(lef_dump, flat_dump, ports, misses, notes):
             notes.append(f"LEF: {use.lower()} pin {name}, {dict(layers)} shapes")
     if not obstructions:
         misses.append("LEF: no obstruction")
+    check_obstructions(size, pins, shapes, obstructions, misses, notes)
     notes.append("LEF: %d signal pins, size %.3f x %.3f um, obstructions on %s" % (
         len(signals), *(size or (0, 0)), " ".join(sorted({shape[0] for shape in obstructions}))))
 
@@ -216,6 +217,54 @@ def delivered_name(source, corner):
 
 def command_names(text):
     return {command.split()[0] for command in commands(text)} - {"set", "proc", "source", "current_design"}
+
+
+def covered_area(boxes):
+    """Area of the union of boxes (x1, y1, x2, y2)."""
+    edges = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        length, reach = 0.0, None
+        for low, high in spans:
+            if reach is None or low > reach:
+                length += high - low
+                reach = high
+            elif high > reach:
+                length += high - reach
+                reach = high
+        area += length * (right - left)
+    return area
+
+
+def check_obstructions(size, pins, shapes, obstructions, misses, notes):
+    """Supply pins free of obstruction on their layer, and the rest of every obstructed layer covered."""
+    supplies = {name for name, pin in pins.items() if pin["use"] in ("POWER", "GROUND")}
+    blocked = {}
+    for layer, *box in obstructions:
+        blocked.setdefault(layer, []).append(tuple(box))
+    open_shapes = {}
+    for name in sorted(supplies):
+        covered = 0
+        for layer, *box in shapes.get(name, []):
+            open_shapes.setdefault(layer, []).append(tuple(box))
+            for other in blocked.get(layer, []):
+                if min(box[2], other[2]) - max(box[0], other[0]) > 0.0005 and \
+                        min(box[3], other[3]) - max(box[1], other[1]) > 0.0005:
+                    covered += 1
+                    break
+        if covered:
+            misses.append(f"LEF: {covered} shapes of supply pin {name} lie under an obstruction on their layer")
+    if size is None:
+        return
+    die = size[0] * size[1]
+    for layer in sorted(blocked):
+        left = die - covered_area(blocked[layer] + open_shapes.get(layer, []))
+        if left > 0.001:
+            misses.append(f"LEF: {left:.3f} um2 of {layer} is neither obstructed nor a supply pin")
+    notes.append("LEF: obstruction rectangles by layer " + " ".join(
+        f"{layer}:{len(boxes)}" for layer, boxes in sorted(blocked.items())) +
+        f"; supply pin shapes on {' '.join(sorted(open_shapes)) or 'no layer'}")
 
 
 def check_files(views, modes, corners, others, misses, notes):

@@ -45,6 +45,7 @@ def write_gds(folder, skip=()):
 
 def write_views(folder, design):
     targets = [f"{folder}/view_case_{corner}.{kind}" for corner in ("slow", "fast") for kind in ("lib", "sdc")]
+    targets.append(f"{folder}/view_case.lef")
     result = make(*targets, VIEW_DIR=folder, VIEW_DESIGN=design)
     assert result.returncode == 0, result.stdout + result.stderr
     shutil.copy(CASE / "view_case.v", folder)
@@ -62,7 +63,9 @@ SHORTER = [("DIEAREA ( 0 0 ) ( 20000 20000 )", "DIEAREA ( 0 0 ) ( 20000 18000 )"
            ("PLACED ( 12024 20000 )", "PLACED ( 12024 18000 )"),
            ("( -800 -9000 ) ( 800 9000 )", "( -800 -8000 ) ( 800 8000 )"),
            ("FIXED ( 5000 10000 )", "FIXED ( 5000 9000 )"),
-           ("FIXED ( 15000 10000 )", "FIXED ( 15000 9000 )")]
+           ("FIXED ( 15000 10000 )", "FIXED ( 15000 9000 )"),
+           ("( 5000 1000 ) ( 5000 19000 )", "( 5000 1000 ) ( 5000 17000 )"),
+           ("( 15000 1000 ) ( 15000 19000 )", "( 15000 1000 ) ( 15000 17000 )")]
 
 
 def shorter_views(tmp_path, extra=()):
@@ -101,6 +104,8 @@ def test_sound_views_pass(views):
     assert re.search(r"SDC view_case slow: 10 port figures, largest difference 0\.00\d ps", output), output
     assert re.search(r"SDC view_case fast: 10 port figures, largest difference 0\.00\d ps", output), output
     assert "LEF: power pin VDD, {'M9': 1} shapes" in output
+    assert re.search(r"LEF: obstruction rectangles by layer .* M9:\d+; supply pin shapes on M9", output), output
+    assert "lie under an obstruction" not in output
     assert "GDS: top cell view_case, 20.000 x 20.000 um, 11 labels" in output
 
 
@@ -133,6 +138,25 @@ def test_lef_with_a_moved_pin_fails(views, tmp_path):
     status, output = check(folder)
     assert status != 0
     assert "LEF: pin in_a at" in output
+
+
+def test_lef_with_a_covered_supply_pin_fails(views, tmp_path):
+    folder = faulty_copy(views, tmp_path, "view_case.lef", lambda text: (views / "view_case.written.lef").read_text())
+    status, output = check(folder)
+    assert status != 0
+    assert "LEF: 1 shapes of supply pin VDD lie under an obstruction on their layer" in output
+
+
+def test_lef_open_beside_a_supply_pin_fails(views, tmp_path):
+    def opened(text):
+        m9 = text.index("    LAYER M9 ;", text.index("  OBS"))
+        start = text.index("     RECT", m9)
+        return text[:start] + text[text.index("\n", start) + 1:]
+
+    folder = faulty_copy(views, tmp_path, "view_case.lef", opened)
+    status, output = check(folder)
+    assert status != 0
+    assert re.search(r"LEF: [\d.]+ um2 of M9 is neither obstructed nor a supply pin", output), output
 
 
 def test_model_with_a_late_setup_arc_fails(views, tmp_path):

@@ -63,8 +63,8 @@ PINS 11 ;
         + FIXED ( 15000 10000 ) N ;
 END PINS
 SPECIALNETS 2 ;
-    - VDD ( PIN VDD ) ( * VDD ) + USE POWER ;
-    - VSS ( PIN VSS ) ( * VSS ) + USE GROUND ;
+    - VDD ( PIN VDD ) ( * VDD ) + ROUTED M9 1600 ( 5000 1000 ) ( 5000 19000 ) + USE POWER ;
+    - VSS ( PIN VSS ) ( * VSS ) + ROUTED M9 1600 ( 15000 1000 ) ( 15000 19000 ) + USE GROUND ;
 END SPECIALNETS
 NETS 16 ;
     - clk ( PIN clk ) ( root A ) + USE SIGNAL ;
