@@ -240,6 +240,34 @@ def test_copy_of_the_flow_constraints_fails(views, tmp_path):
     assert "views: view_case.sdc is the flow's own SDC" in output
 
 
+def test_models_have_a_point_at_the_constraint_load(views):
+    text = (views / "view_case_slow.lib").read_text()
+    pin = text[text.index('pin("out_y")'):]
+    capacitance = float(re.search(r"capacitance : ([\d.]+);", pin).group(1))
+    loads = [float(value) for value in re.search(r'cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*index_2\("([^"]*)"\)',
+                                                    pin).group(1).split(",")]
+    assert loads[0] == pytest.approx(capacitance, abs=0.0001)
+    assert any(load == pytest.approx(capacitance + 5, abs=0.0001) for load in loads), loads
+
+
+def test_load_points_refuse_figures_of_another_arc(views, tmp_path):
+    table = (views / "view_case_slow.loads.tsv").read_text().splitlines()
+    header = table[0].split("\t")
+    column = header.index("arrival_max_rise")
+    rows = [row.split("\t") for row in table[1:]]
+    for row in rows:
+        if row[0] == "out_y" and float(row[1]) == 0.0:
+            row[column] = f"{float(row[column]) + 5:.4f}"
+    loads = tmp_path / "loads.tsv"
+    loads.write_text("\n".join(["\t".join(header)] + ["\t".join(row) for row in rows]) + "\n")
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "model_load_points.py"),
+                             str(views / "view_case_slow.written.lib"), str(loads), "-o", str(tmp_path / "m.lib")],
+                            capture_output=True, text=True)
+    assert result.returncode != 0
+    assert re.search(r"model_load_points: FAIL, .*out_y: late cell_rise .* ps in the model", result.stdout), \
+        result.stdout
+
+
 def test_missing_model_fails(views, tmp_path):
     folder = tmp_path / "views"
     shutil.copytree(views, folder)
