@@ -336,9 +336,10 @@ The block's supply pins are its M9 vertical straps, 25 for ``VDD`` and 26
 for ``VSS``, each 1.6 um wide and running the height of the core. M8 copies
 of the cell rails and the macros' M8 straps join them into a mesh, and via
 stacks reach down to the M1 and M2 cell rails at every crossing. The block's
-signals use M1 to M7, and its abstract blocks every layer from M1 to M9 over
-the whole die, so the parent does not route across the block and reaches the
-straps from above.
+signals use M1 to M7. Its abstract obstructs every layer from M1 to M9 over
+the whole die except the straps themselves, which are left open on M9. The
+parent does not route across the block, and connects to the straps on M9 or
+from above.
 
 For the static IR-drop analysis each rail is fed from bumps on a 50 um pitch.
 The VDD bumps form a square grid centred on revision A's die, and the VSS
@@ -386,10 +387,10 @@ Hand-off views
 
 ``make views`` builds these views from the routed database into
 ``build/views/`` under the revision's name (``FLOW_VARIANT``), and
-``make views-check`` reads them back. The timing models are written one
-corner at a time, each in a session of its own, from the functional
-constraints without their input driving cell, so that the parent's own
-drivers are not counted twice.
+``make views-check`` reads them back. The timing models and the constraints
+are written one corner at a time, each in a session of its own. The models
+are written from the functional constraints without their input driving
+cell, so that the parent's own drivers are not counted twice.
 
 .. list-table::
    :header-rows: 1
@@ -402,43 +403,97 @@ drivers are not counted twice.
        layout for the SRAM macros, so they appear as empty cells under their
        macro names, to be replaced by the chip's memories.
    * - LEF
-     - The abstract: outline, 633 signal pins, ``VDD`` and ``VSS`` as pins
-       made of their M9 straps, and obstructions over the whole die on M1 to
-       M9 and the Vt layers.
+     - The abstract (``dpt.lef``): outline, 633 signal pins, ``VDD`` and
+       ``VSS`` as pins made of their M9 straps, and obstructions over the
+       whole die on M1 to M9 and the Vt layers, with the straps cut out of
+       the M9 obstruction.
    * - Liberty
      - A timing model of the functional mode at the slow and the fast
-       corner: setup and hold of every input that reaches a register,
-       clock-to-output of every output that moves, the clock tree path,
-       minimum period and pulse width of ``clk``.
+       corner (``dpt_slow.lib``, ``dpt_fast.lib``): setup and hold of every
+       input that reaches a register, clock-to-output of every output that
+       moves, the clock tree path, minimum period and pulse width of
+       ``clk``.
    * - Netlist
      - The routed Verilog netlist, with scan chains.
    * - SPEF
      - Parasitics extracted from the routed layout.
    * - SDC
-     - The constraints by mode, functional and shift, with the clocks
-       ``core_clk``, ``cfg_clk`` and ``scan_clk`` and the port budgets. They
-       source the sign-off's port budget procedures, which place each budget
-       at the mean register clock arrival. Without those procedures, that
-       arrival at the corner is added to each budget instead.
+     - The constraints of each mode at each corner (``dpt_func_slow.sdc``,
+       ``dpt_func_fast.sdc``, ``dpt_shift_slow.sdc``,
+       ``dpt_shift_fast.sdc``), with the clocks ``core_clk``, ``cfg_clk``
+       and ``scan_clk``, and every port budget as a number against its
+       clock.
+
+The files named ``*.written.*`` beside them are the layout tool's own
+output before our changes, and the logs and tables are the sessions' own.
+None of them is part of the hand-off.
+
+Reading the constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints place each port budget at the mean clock arrival
+of its port registers, through procedures of our sign-off tool that the
+integration team does not have. The delivered files need nothing else. Each
+holds the budget plus the clock arrival at the register that the sign-off
+timing took as the reference, as a plain ``set_input_delay`` or
+``set_output_delay`` on the port's clock. That arrival differs by corner, so
+each file is for one corner, and the number is right only with the block's
+own clock tree, with propagated clocks. Read a file after the corner's
+Liberty files, the netlist and the parasitics, as sign-off does:
+
+.. code-block:: tcl
+
+   read_verilog dpt.v
+   link_design dpt
+   read_spef dpt.spef
+   read_sdc dpt_func_slow.sdc
+
+For example, ``ray_valid`` has a budget of 380 ps in revision A. At SS the
+clock reaches the reference register 249.0 ps after ``clk`` at the earliest
+and 291.7 ps at the latest, so ``dpt_func_slow.sdc`` gives the port 671.7 ps
+late and 249.0 ps early. ``dpt_func_fast.sdc`` gives it 565.0 and 163.1 ps. The output numbers are the budget
+less that arrival and also hold the clock reconvergence credit of the port's
+worst path, so that each port keeps the slack of the sign-off. The outputs of
+one interface therefore differ by up to 18 ps. The read-back holds every
+port's slack under a delivered file to its slack under the block's own
+constraints within 0.01 ps (run record "Hand-off views of revision A read
+back", section Self-contained constraints, open supply straps and output
+load points).
+
+Reading the abstract
+~~~~~~~~~~~~~~~~~~~~
+
+The abstract is a ``CLASS BLOCK`` that reads with the kit's technology LEF
+alone. Signal pins sit on M4 at the west and east edges and on M5 at the
+north and south edges. ``VDD`` and ``VSS`` are the M9 straps, 1.6 um wide,
+and the M9 obstruction is cut around them, in 108 rectangles. Every other
+layer is one obstruction over the die. The parent connects to the straps on
+M9 or by vias from above, and routes nowhere else over the block.
+
+Using the models
+~~~~~~~~~~~~~~~~
 
 The read-back timed each model under a scratch top against the routed
-block's own timing at the same corner and found every port within 0.6 ps,
-except the reset ports (run record "Hand-off views of revision A read
-back"). Using the models at the top takes three rules.
+block's own timing at the same corner. On the release layouts every port
+agrees within 0.14 ps, except the reset ports. The models are exact at the
+output loads of the constraints (5 fF, 10 fF on ``leaf_*``), because each
+output table has a point there. Between points the model interpolates, and
+one output of revision B was up to 0.56 ps optimistic at 10 to 15 fF.
+Using the models at the top takes three rules.
 
 * Apply the parent's OCV derate to the block's cell as well. The setup and
   hold arcs already hold the block's 5% derate, but the clock-to-output arcs
   hold none, and without the derate they read up to 28 ps early at SS.
 * Time the register ports over two core cycles, as given under Clocks.
 * The reset ports have a recovery arc against ``clk`` that counts the clock
-  latency of the reset synchronizers (237 ps at SS), where the block's own
-  budget ignores that latency. Their figures at the top are looser than the
-  block's by that much.
+  latency of the reset synchronizers (250 ps at SS in revision A, 223 ps in
+  revision B), where the block's own budget ignores that latency. Their
+  figures at the top are looser than the block's by that much.
 
 The models cover the functional mode only. ``test_mode`` and ``scan_en``
 have no arcs, because the constraints hold them at 0. There is no model of
 shift mode. The scan ports' arcs in the functional models describe the same
-paths, and the netlist, SPEF and shift SDC give the block flat. Ports that
+paths, and the netlist, SPEF and shift SDCs give the block flat. Ports that
 the block never reads or that it drives with a constant have no arcs
 either. They are listed in the sign-off configuration.
 
@@ -463,7 +518,10 @@ Figures from the layout
    * - Clock insertion delay and skew
      - "Revision A at the freeze outline" and "Sign-off of revision A"
    * - Pin coordinates, layers, supply pins and the views' timing
-     - "Hand-off views of revision A read back"
+     - "Hand-off views of revision A read back", and its section
+       Self-contained constraints, open supply straps and output load
+       points for the delivered SDCs, the abstract's M9 and the models of
+       both release layouts
    * - Outline, utilization and pin positions of revision B against
        revision A
      - "Revision B on the shorter outline" and the generated comparison

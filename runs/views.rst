@@ -350,3 +350,247 @@ Not checked
 * Only the layout tool read the views. No parent placed the block, routed to its pins or connected
   its supply straps, so the obstructions were not tried by a router.
 * The SRAM views have a typical corner only, so every figure through an SRAM is an estimate.
+
+Self-contained constraints, open supply straps and output load points
+---------------------------------------------------------------------
+
+The views of both revisions had three faults: the mode SDCs sourced the sign-off's port budget
+procedures from their install path, the abstract's M9 obstruction covered the supply straps, and
+revision B's slow model read ``csr_rdata[29]`` 1.16 ps early. We fixed all three in the views step
+and ran both revisions on the release layouts of commit 0a370f0, copied from the release build
+rather than rebuilt. Their flow is the one of this commit. A first ``make gds`` of revision B
+started the floorplan again, because the recorded floorplan settings named the release checkout's
+folder in the path of the chain hook. We stopped it, copied the release files back and wrote the
+same settings with this checkout's folder, after which make took every stage as up to date. The
+run before the fixes was ``make FLOW_VARIANT=a views views-check`` and the same for b on commit
+``dac84a8``. It passed revision A and failed revision B on ``csr_rdata[29]`` with the figures above.
+The run after them started from an empty ``build/views``, on commit ``0ec8304``:
+
+.. code-block:: text
+
+   make FLOW_VARIANT=a views views-check
+   make FLOW_VARIANT=b views views-check
+
+Both pass, revision A in 90 s and revision B in 105 s. Revision B's lines:
+
+.. code-block:: text
+
+   model_load_points: 114 outputs got a load point at their constraint load; the model's first points lay up to 0.521 ps from the routed block's timing
+   model_load_points: 114 outputs got a load point at their constraint load; the model's first points lay up to 0.532 ps from the routed block's timing
+   open_supply_pins: 51 supply shapes cut out of M9, 108 obstruction rectangles left there
+   check_views: views: 4 mode constraints and 1 other views looked for
+   check_views: LEF: obstruction rectangles by layer LVTN:1 LVTP:1 M1:1 M2:1 M3:1 M4:1 M5:1 M6:1 M7:1 M8:1 M9:108 SLVTN:1 SLVTP:1; supply pin shapes on M9
+   check_views: SDC dpt_func slow: 834 port figures, largest difference 0.001 ps
+   check_views: SDC dpt_shift slow: 834 port figures, largest difference 0.001 ps
+   check_views: SDC dpt_func fast: 834 port figures, largest difference 0.001 ps
+   check_views: SDC dpt_shift fast: 834 port figures, largest difference 0.002 ps
+   check_views: PASS, 1668 port figures at fast and slow within 1 ps; figures of each port in build/checks/views/b/timing.tsv
+
+Revision A prints the same SDC and LEF lines, with first points up to 0.575 and 0.311 ps off.
+
+Constraints
+~~~~~~~~~~~
+
+``make views`` copied ``dpt_func.sdc`` and ``dpt_shift.sdc`` as they are. Both source the sign-off's
+procedures to place each port budget at the mean clock arrival of the block's registers, so a team
+without them cannot read the files at all. The procedures give a delay a reference pin, the register
+clock pin nearest the mean, once the clock tree is marked as built, and count it from the clock edge
+at ``clk`` before that. The arrival at the reference pin differs by corner, so no single number fits
+both corners.
+
+``make views`` now writes each mode at each corner, ``dpt_func_slow.sdc``, ``dpt_func_fast.sdc``,
+``dpt_shift_slow.sdc`` and ``dpt_shift_fast.sdc``, with ``flow/scripts/view_constraints.tcl``. It
+reads the routed block, its SPEF and the mode's SDC twice. The first session leaves the tree
+unmarked and records the worst slack at every port, the second marks it, has the timer write the
+constraints with ``write_sdc`` and replaces each delay that has a reference pin by the number that
+gives its port the second session's slack. Clocks, the generated clock, uncertainty, case analysis,
+derates, driving cells, loads and exceptions come out of ``write_sdc`` as they were read. Slack was
+used rather than arrival, because on ``cfg_clk`` a numbered input delay earns the reconvergence
+credit of the generated clock's insertion (28.1 ps at SS) and a delay with a reference pin does
+not. Slack moves one for one with the number, so the result is exact for the worst path of each
+port. Two examples from revision A, budget against delivered number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, delay
+     - Budget (ps)
+     - ``dpt_func_slow.sdc``
+     - ``dpt_func_fast.sdc``
+   * - ``ray_valid``, input max
+     - 380
+     - 671.7052
+     - 565.0190
+   * - ``ray_valid``, input min
+     - 0
+     - 249.0316
+     - 163.1052
+   * - ``leaf_valid``, output max
+     - 425
+     - 163.1438
+     - 256.9935
+   * - ``leaf_valid``, output min
+     - 0
+     - -273.4316
+     - -180.1178
+
+The outputs of one interface differ by up to 18.1 ps (``scan_out`` at SS in revision A), because
+each carries the reconvergence credit of its own worst path.
+
+``make views-check`` now reads each delivered SDC in a session where ``source`` ends the session,
+and the mode's own SDC, with the procedures and the tree marked, in another, both on the routed
+block at the same corner. Every port's worst late and early slack must agree within 0.01 ps. The
+check also fails on a copy of a mode's own SDC among the views, on a ``source`` or
+``-reference_pin`` in a delivered file, and on a kind of command of the mode's SDC that the
+delivered file lost. On a copy of revision A's views whose ``dpt_func_slow.sdc`` was the flow's own
+``dpt_func.sdc``:
+
+.. code-block:: text
+
+   check_views: FAIL, the constraints session ended with exit 1 (log build/checks/views/bad_sdc/delivered_dpt_func_slow.log): build/views/bad_sdc/dpt_func_slow.sdc sources /opt/signoff/sdc.tcl, which the integration team does not have
+
+Abstract LEF
+~~~~~~~~~~~~
+
+The layout tool's ``write_abstract_lef -bloat_occupied_layers`` writes one rectangle over the die on
+every layer in use, and has no option that leaves pins out. ``scripts/open_supply_pins.py`` now cuts
+the shapes of the ``USE POWER`` and ``USE GROUND`` pins out of the obstruction on their layer. On M9
+that leaves 108 rectangles around the 51 straps, and every other layer keeps its single rectangle.
+The tool's own file stays beside the views as ``dpt.written.lef``. The read-back loads the abstract
+into a database that holds only the kit's technology LEF, and fails where a supply shape overlaps an
+obstruction on its layer, or where part of an obstructed layer is neither obstructed nor a supply
+pin. On a copy of revision A's views with the tool's own file as ``dpt.lef``:
+
+.. code-block:: text
+
+   check_views: LEF: 25 shapes of supply pin VDD lie under an obstruction on their layer
+   check_views: LEF: 26 shapes of supply pin VSS lie under an obstruction on their layer
+   check_views: FAIL, 2 misses; figures of each port in build/checks/views/bad_lef/timing.tsv
+
+Output load points
+~~~~~~~~~~~~~~~~~~
+
+The model's clock-to-output tables are indexed by the total load at the port. The layout tool starts
+that index at the port's own net capacitance and then keeps a few points of the output driver's
+table. Revision B's ``csr_rdata[29]`` is driven by a ``BUFx2`` through 22.8 fF of port net, which with
+the 5 fF load gives 28.7 ps of wire delay and 198 ps of slew at the pin. Its index was 22.81, 46.08
+and 92.16 fF. The 5 fF
+budget load falls 5 fF into the first interval, where the delay bends away from the straight line
+between its ends. The table's points themselves were exact: with the derates off, the routed block
+gave 441.21 ps at no load and 516.80 ps at 23.27 fF, and the model holds 441.22 and 516.80 ps. So
+the slack difference was interpolation alone, as the sweep of the port's load on the slow corner
+shows (slack in ps, block flat and model under the scratch top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load at ``csr_rdata[29]`` (fF)
+     - Block
+     - Model before
+     - Model after
+   * - 0
+     - -303.27
+     - -303.28
+     - -303.28
+   * - 2
+     - -310.71
+     - -310.10 (+0.60)
+     - -310.57 (+0.14)
+   * - 5 (budget)
+     - -321.50
+     - -320.33 (+1.16)
+     - -321.50 (0.00)
+   * - 10
+     - -338.78
+     - -337.39 (+1.39)
+     - -338.23 (+0.55)
+   * - 15
+     - -355.52
+     - -354.44 (+1.09)
+     - -354.97 (+0.56)
+   * - 20
+     - -371.99
+     - -371.49 (+0.49)
+     - -371.70 (+0.29)
+
+``flow/scripts/views.tcl`` now times every output once more after writing the model, with the
+derates off as in the model's arcs, at no load and at the load that the constraints give it.
+``scripts/model_load_points.py`` adds that load as a point of each clock-to-output and transition
+table, after checking that the model's first point matches the block's timing at no load within
+1 ps, so that no table gets the figures of another arc. Rows at other clock slews keep their offset
+from the first row. The written model stays beside the views as ``dpt_slow.written.lib`` and
+``dpt_fast.written.lib``. The tolerance stays at 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Largest difference, model against block (ps)
+     - Before, A
+     - After, A
+     - Before, B
+     - After, B
+   * - Outputs at SS
+     - -0.53 (``scan_out[0]`` min)
+     - -0.01
+     - +1.16 (``csr_rdata[29]`` max)
+     - +0.01
+   * - Outputs at FF
+     - -0.26
+     - -0.01
+     - -0.49 (``hit_ready`` max)
+     - +0.01
+   * - Inputs at SS
+     - +0.01
+     - +0.01
+     - -0.14 (``csr_wvalid`` max)
+     - -0.14
+   * - Inputs at FF
+     - +0.01
+     - +0.01
+     - -0.06
+     - -0.06
+   * - Reset ports at SS, allowed
+     - +249.96
+     - +249.96
+     - +223.22
+     - +223.22
+   * - Supply shapes under an obstruction
+     - 51
+     - 0
+     - 51
+     - 0
+   * - Mode SDCs that source the procedures
+     - 2
+     - 0
+     - 2
+     - 0
+
+Corners and driving cell
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow still writes each model in a session of its own, and from the functional SDC without
+``set_driving_cell``. In both revisions ``slow.log`` reads the ten SS cell libraries and no FF one,
+``fast.log`` the reverse, the constraint sessions do the same for each mode, and the
+``timing_model.sdc`` that the models read holds no ``set_driving_cell`` (the make rule stops on
+one). The delivered SDCs keep the driving cell, since they are the block's constraints as signed
+off.
+
+``tests/test_check_views.py`` now writes the small block's views with the same rules, its SDC sourcing
+the procedures and its supply pins with M9 straps, and sees the check fail on a delivered SDC that
+sources them, on a budget moved by 5 ps, on lost derates, on a copy of the source SDC among the
+views, on a LEF whose obstruction covers a supply pin, on one left open beside a strap, and the load
+point script refuse figures that do not match the model (19 passed).
+
+Not checked in this run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The delivered numbers come from the layout tool's timer. Sign-off's timer, which reads the DEF,
+  picked the same reference pins in revision A with arrivals 0.1 ps later, but another
+  ``core_clk`` register in revision B, 2.8 ps earlier on late paths and 2.9 ps later on early ones.
+  Revision B's ``core_clk`` budgets may therefore differ from sign-off's by up to 2.9 ps. The
+  delivered SDCs were not read by sign-off's timer.
+* No SDC was written for the typical corner.
+* The models are exact at the constraint load. Between points the interpolation error remains,
+  and it was swept for ``csr_rdata[29]`` only (table above).
+* Signal pins are still under the obstruction of their own layer (M4 and M5), as before. No parent
+  router connected to the straps or pins.
