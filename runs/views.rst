@@ -577,9 +577,10 @@ off.
 
 ``tests/test_check_views.py`` now writes the small block's views with the same rules, its SDC sourcing
 the procedures and its supply pins with M9 straps, and sees the check fail on a delivered SDC that
-sources them, on a budget moved by 5 ps, on lost derates, on a copy of the source SDC among the
-views, on a LEF whose obstruction covers a supply pin, on one left open beside a strap, and the load
-point script refuse figures that do not match the model (19 passed).
+sources them, on a budget moved by 5 ps, on lost derates, on a delay that keeps a reference pin, on
+a copy of the source SDC among the views, on a LEF whose obstruction covers a supply pin and on one
+left open beside a strap. It also sees the load point script refuse figures that do not match the
+model (20 passed, on commit ``0ec8304`` and the test added after it).
 
 Not checked in this run
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -281,7 +281,7 @@ def check_files(views, modes, corners, others, misses, notes):
             text = path.read_text()
             for number, line in enumerate(text.splitlines(), 1):
                 if re.match(r"\s*source\b", line) or "-reference_pin" in line:
-                    misses.append(f"views: {path.name} line {number} leans on the block's inside: {line.strip()}")
+                    misses.append(f"views: {path.name} line {number} does not stand alone: {line.strip()}")
             lost = sorted(wanted - command_names(text))
             if lost:
                 misses.append(f"views: {path.name} lost {' '.join(lost)} of {Path(source).name}")

@@ -231,6 +231,16 @@ def test_constraints_without_derates_fail(views, tmp_path):
     assert "views: view_case_slow.sdc lost set_timing_derate of view_case.sdc" in output
 
 
+def test_constraints_with_a_reference_pin_fail(views, tmp_path):
+    folder = faulty_copy(views, tmp_path, "view_case_slow.sdc", lambda text: re.sub(
+        r"(set_input_delay \S+ -clock \S+ \S+ -max -add_delay) (\[get_ports \{in_a\}\])",
+        r"\1 -reference_pin [get_pins {flop_0/CLK}] \2", text))
+    misses, notes = [], []
+    check_views.check_files(folder, [CASE / "view_case.sdc"], ["slow", "fast"], [], misses, notes)
+    assert any("view_case_slow.sdc" in miss and "does not stand alone" in miss and "-reference_pin" in miss
+               for miss in misses), misses
+
+
 def test_copy_of_the_flow_constraints_fails(views, tmp_path):
     folder = tmp_path / "views"
     shutil.copytree(views, folder)
