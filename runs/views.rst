@@ -371,7 +371,8 @@ The run after them started from an empty ``build/views``, on commit ``0ec8304``:
    make FLOW_VARIANT=a views views-check
    make FLOW_VARIANT=b views views-check
 
-Both pass, revision A in 90 s and revision B in 105 s. Revision B's lines:
+Both pass, revision A in 90 s and revision B in 105 s, and ``make views views-check`` passes both
+again on commit ``c24157d``, which changed one message of the check. Revision B's lines:
 
 .. code-block:: text
 
