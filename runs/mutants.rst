@@ -5,8 +5,13 @@ The sign-off's mutants check draws 30 mutants over every module of the RTL and n
 by the testbench, so at most four may survive. The whole sign-off of commit ``059f2c8`` caught 25 of
 30, with the control draw at 18 of 20 (passing). We took the five survivors of the all-modules draw one
 by one, read each change in the RTL, and looked for an input that makes any port of ``dpt`` differ in
-any cycle. None exists for any of the five, so the check stays open at 25 of 30 and no bench run was
-added or changed.
+any cycle. None exists for any of the five, so no bench run was added or changed.
+
+We then read what the check itself leaves for each survivor. Its proof and its analysis of RAM pins
+run under fixed CPU limits of 20 s and 23 s, which ``patience = 24`` does not lengthen, and the RAM-pin
+analysis of survivor 23 reports a difference in the very cycle of the unused read. The units' own
+assertions are not compiled into the mutant runs at all. The check stays open at 25 of 30, and its
+rows in ``signoff/pending`` are now tool rows with the port-trace comparison below standing in.
 
 Runs
 ----
@@ -64,8 +69,8 @@ record 3, so the stale value is overwritten before any use.
 Mutant 23 reads queue register file 1 in every cycle. The read data are used only in cycle 1 of a
 step, which always follows a cycle-0 read of the same row, so the extra reads are never captured.
 
-Checks by hand
---------------
+Port-trace comparison
+---------------------
 
 We applied each change by hand to a scratch copy of the RTL in the build folder, outside the
 repository, and ran all eleven bench runs on it and on an unchanged copy with identical seeds. A
@@ -101,14 +106,174 @@ Every bench run passed on every copy.
 Proofs with more time
 ---------------------
 
-None of the five changes a port for any input, so the sign-off's own proof was tried with more time.
-A scratch copy of ``signoff/dpt.toml`` in the build folder with ``patience = 24`` at the top level ran
-``--only mutants`` into ``build/signoff/mut_p24``. Its proof command lines carry the same CPU limits
-as those of the first run (20 s and 23 s for the two steps of each proof), the proof logs of the five
-survivors are empty in both runs, and all five survived again. The setting changes no verdict and was
-not kept. Note that the proof cuts instances out, so for mutant 0 the exponent comes from the ray-state
-RAM macro and is unconstrained in the proof's model, where exponents of 27 to 29 do change a port. More
-time cannot turn that one into a proof.
+On commit ``7c0191e`` the sign-off's own proof was then tried with more time. A scratch copy of
+``signoff/dpt.toml`` in the build folder with ``patience = 24`` at the top level ran ``--only mutants``
+into ``build/signoff/mut_p24``. Its command lines carried the same CPU limits as those of the first
+run, the proof logs of the five survivors were empty in both runs, and all five survived again. Note
+that the proof cuts instances out, so for mutant 0 the exponent comes from the ray-state RAM macro and
+is unconstrained in the proof's model, where exponents of 27 to 29 do change a port. More time cannot
+turn that one into a proof.
+
+What the check ran on each survivor
+-----------------------------------
+
+Three runs were made on commit ``dac84a8``, whose RTL and testbench are those of the release. The
+second is a scratch copy of ``signoff/dpt.toml`` in the build folder with ``patience = 24`` at the top
+level. It ends ``FAIL`` rather than ``OPEN`` only because the pending row's key names the file
+``dpt`` and not the copy. The third is revision B's configuration.
+
+.. code-block:: text
+
+   signoff run signoff/dpt.toml --only mutants -j 4 --out build/signoff/mut
+   OPEN  mutants      1 of 2 items passed, 486 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+   signoff run build/cfg/dpt_p24.toml --only mutants -j 4 --out build/signoff/mut_p24
+   FAIL  mutants      1 of 2 items passed, 486 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+   signoff run signoff/dpt-b.toml --only mutants -j 4 --out build/signoff/mut_b
+   OPEN  mutants      1 of 2 items passed, 511 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Each ``mutants.csv`` names the same five survivors as before. The height rounding term now sits on
+line 287 of ``rtl/dpt_clip.sv``, since the reset guard of the clip array's check moved it. The three
+files agree on the verdict of all 51 mutants (the replaced one included), and the two of revision A
+differ only in which bench run caught 23 of them first. Revision B's folder carries the same limits,
+and its analyses of the five survivors end in the same way as those shown below.
+
+For each survivor the folder holds its last bench run (``runs/N.log`` and ``.cmd``), the analysis that
+sets aside changes of RAM pins (``proofs/spreadN.log``, ABC's ``pdr`` under ``prlimit --cpu=23``) and
+the proof of equivalence (``proofs/proofN.log``, ABC's ``dprove`` under ``prlimit --cpu=20``). The
+models of both are deleted after the run, so neither can be repeated from its ``.cmd``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Bench runs
+     - RAM-pin analysis, last line of ``spreadN.log``
+     - Proof, ``proofN.log``
+     - Ended by
+   * - 0, ``dpt_clip.sv:287``
+     - 11 pass, the last ``test=rebuild``
+     - ``9 : 0 16 13 10 7 6 5 24 238 1084  13  1375  15.68 sec``
+     - empty
+     - both CPU limits
+   * - 3, ``dpt_banks.sv:218``
+     - 11 pass
+     - ``9 : 0 17 8 8 5 4 4 15 232 1046  9  1281  15.71 sec``
+     - empty
+     - both CPU limits
+   * - 4, ``dpt_queue.sv:44``
+     - 11 pass
+     - ``10 : 0 62 149 368 234 69 417 465 382 21 157  391  807  19.86 sec``
+     - empty
+     - both CPU limits
+   * - 9, ``dpt_reciprocal.sv:90``
+     - 11 pass
+     - ``8 : 0 114 256 245 144 90 380 307 858  98  824  20.16 sec``
+     - empty
+     - both CPU limits
+   * - 23, ``dpt_regfile.sv:13`` on ``u_queue_1``
+     - 11 pass
+     - ``Output 0 of miter "spread" was asserted in frame 0.  Time =     0.06 sec``
+     - empty
+     - a difference in frame 0, then the proof's CPU limit
+
+The ``pdr`` logs print one progress line per step of the search and end in a verdict when the search
+ends, as for control mutant 96, which the same analysis replaced: ``Property proved.  Time =  0.08
+sec``. The logs of survivors 0, 3, 4 and 9 stop in mid-search 15 to 20 s in, and each was written 22
+to 23 s after its command file, which is the 23 s limit with ABC's reading of the model. An ABC run
+that ends normally writes at least its command-line header, as in every proof log of a caught mutant.
+The empty proof logs therefore mean that each ``dprove`` was stopped, by its 20 s limit, before it
+wrote anything. These are our readings of the logs, since the check reports neither limit.
+
+Survivor 23 is the case that the sign-off's help on function checks (section mutants) describes as
+set aside: an extra read of a kit RAM whose data no output uses. The queue register files are the
+platform's own ``fakeregfile_64x64``. The analysis found a difference in frame 0, which is the cycle
+of the extra read itself. Read data reach the macro's output only one cycle later, so that
+difference can only come from the changed ``ren_in`` pin. The help names the RAMs that it knows by
+their pin names (fakeram, OpenRAM, IHP). This macro's LEF pins are ``wclk``, ``wen_in``, ``ren_in``,
+``raddr_in`` and ``rdata_out``, where the kit's fakeram macros have ``clk``, ``ce_in``, ``we_in``,
+``addr_in`` and ``rd_out``, and we take it that the analysis does not know these pins. The analysis
+itself is not in the output folder, so this step was not seen.
+
+Patience
+--------
+
+The sign-off's general help says that ``patience`` multiplies every tool's time-out. ``signoff validate
+build/cfg/dpt_p24.toml`` accepts the copy (``The keys, types and limits are valid.``), but no command
+line of the mutants check changes with it. All 141 command files of the two folders are the same,
+apart from the folder name and the bench run that caught each of 23 mutants first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit on the command line
+     - Files
+     - Without ``patience``
+     - ``patience = 24``
+   * - each proof (``proofN.log.cmd``)
+     - 51
+     - ``prlimit --cpu=20``
+     - ``prlimit --cpu=20``
+   * - each RAM-pin analysis (``spreadN.log.cmd``)
+     - 9
+     - ``prlimit --cpu=23``
+     - ``prlimit --cpu=23``
+   * - each bench run (``bench0/test=*.sh``)
+     - 11
+     - ``ulimit -S -t 10``
+     - ``ulimit -S -t 10``
+   * - the whole check
+     -
+     - 486.5 s
+     - 485.6 s
+
+The bench check shows nothing either. ``--only bench`` with both files (``build/signoff/bench_p1``
+and ``build/signoff/bench_p24``, 280 s each, 14 of 14 items passed) wrote 14 command files each, the
+same in both, and none of them carries a limit. Patience may still lengthen a wall-clock time-out that
+the sign-off keeps to itself, but none can be seen in its output. The limits that stopped the
+survivors' analyses are the CPU limits on the command lines, and patience leaves them as they are.
+
+Assertions in the mutant runs
+-----------------------------
+
+Survivor 23's repeat command runs the bench binary of the check with the mutant's number:
+
+.. code-block:: text
+
+   prlimit --fsize=50000000 --core=0 --stack=1000000000 .../mutants/bench0/test=rebuild.sh
+      +verilator+seed+1 +verilator+rand+reset+1 +test=rebuild +period_ns=0.943 +signoff_mutant=23
+
+``bench0/build.log.cmd`` builds that binary from ``mutated.v``, which holds ``dpt`` as Yosys's flat
+netlist with the candidate mutants behind ``+signoff_mutant``. Yosys read the RTL with
+``read_slang ... --ignore-assertions`` and then ran ``chformal -remove`` (``read_slang.ys``), and
+``mutated.v`` contains no assertion. The command also lists the unit files of ``rtl/``, but only for
+a copy of the top under another name that the bench does not instantiate. Eight messages of the
+units' checks that the bench check's own build contains, ``read and written in one cycle`` among them,
+are in none of the mutant build's files, while the testbench's ``BENCH PASS`` is.
+
+To see it run, we added a check to ``dpt_queue`` in a scratch copy of the RTL under
+``build/scratch/probe`` that fails at the first queue read, and built it with both of the check's
+compile commands. The mutant bench passed ``test=rebuild`` with ``+signoff_mutant=23`` and with no
+mutant (``BENCH PASS``, no error). The bench check's build of the same copy failed at once:
+
+.. code-block:: text
+
+   [185000] %Error: dpt_queue.sv:127: Assertion failed in dpt_tb.dut.u_engine.u_queue: probe: queue row 0 read
+
+The units' assertions therefore take no part in the mutants check, and a new one cannot catch a
+survivor, so we added none and the RTL is unchanged. Only the testbench and the macro models in
+``rtl/macros`` are compiled as written. A macro model sees its own pins but not whether a step takes
+the data that it reads.
+
+Ports
+-----
+
+We found no input that reaches a port through any survivor beyond the reasons given under
+Survivors, so the bench is unchanged. The draw, its seed, the design and the bars are as they were.
 
 .. list-table::
    :header-rows: 1
@@ -117,31 +282,62 @@ time cannot turn that one into a proof.
      - Reached by an input
      - Tried
      - Result
-   * - 0, ``dpt_clip.sv:275``
+   * - 0, ``dpt_clip.sv:287``
      - no, needs a height exponent of 27 to 29
-     - trace comparison, proof with ``patience = 24``
+     - trace comparison, proof and RAM-pin analysis read
      - survivor
    * - 3, ``dpt_banks.sv:218``
      - no, only error steps see a held word
-     - trace comparison, proof with ``patience = 24``
+     - trace comparison, proof and RAM-pin analysis read
      - survivor
    * - 4, ``dpt_queue.sv:44``
      - no, the changed data are masked off
-     - trace comparison, proof with ``patience = 24``
+     - trace comparison, proof and RAM-pin analysis read
      - survivor
    * - 9, ``dpt_reciprocal.sv:90``
      - no, the extra writes repeat the stored record or are overwritten before use
-     - trace comparison, proof with ``patience = 24``
+     - trace comparison, proof and RAM-pin analysis read
      - survivor
    * - 23, ``dpt_regfile.sv:13`` on ``u_queue_1``
      - no, the extra reads are never captured
-     - trace comparison, proof with ``patience = 24``
+     - trace comparison, proof and RAM-pin analysis read
      - survivor
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before (commit ``7c0191e``)
+     - After (commit ``dac84a8``)
+   * - All draw
+     - 25 of 30, open
+     - 25 of 30, open, the same five survivors
+   * - Control draw
+     - 18 of 20, pass
+     - 18 of 20, pass
+   * - What stopped the proofs
+     - logs empty, not followed up
+     - the 20 s CPU limit of each ``dprove``, the same at ``patience = 24``
+   * - RAM-pin analysis
+     - not read
+     - 0, 3, 4 and 9 stopped by the 23 s CPU limit; 23 a difference in frame 0
+   * - Unit assertions in the mutant runs
+     - not known
+     - not compiled in
+   * - Pending rows
+     - a miss, with the proofs settling none
+     - tool rows, with the port-trace comparison standing in
 
 What is open
 ------------
 
-The check stays at 25 of 30, one short of the bar, and its row in ``signoff/pending`` now names this
-run. The two survivors of the control draw (``dpt_scheduler.sv:159`` and ``dpt_engine.sv:785``) were
-not looked at, since that draw passes at 18 of 20. The trace comparison covers the stimulus of the
-eleven existing runs only. The reasons above are what rule out other inputs.
+The check stays at 25 of 30, one short of the bar, on both revisions. We did not run the proofs with
+longer limits ourselves, because their models are deleted after each run. That survivor 23's
+analysis does not know the register file's pins is our reading of its frame-0 line and of the pin
+names, and was not seen in the analysis. The two survivors of the control draw
+(``dpt_scheduler.sv:159`` and ``dpt_engine.sv:785``) were not looked at, since that draw passes at 18
+of 20. The port-trace comparison covers the stimulus of the eleven existing runs only, and the reasons
+under Survivors are what rule out other inputs.
