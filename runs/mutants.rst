@@ -323,7 +323,7 @@ Before and after
      - the 20 s CPU limit of each ``dprove``, the same at ``patience = 24``
    * - RAM-pin analysis
      - not read
-     - 0, 3, 4 and 9 stopped by the 23 s CPU limit; 23 a difference in frame 0
+     - survivors 0, 3, 4 and 9 stopped by the 23 s CPU limit, and 23 by a difference in frame 0
    * - Unit assertions in the mutant runs
      - not known
      - not compiled in
@@ -334,10 +334,13 @@ Before and after
 What is open
 ------------
 
-The check stays at 25 of 30, one short of the bar, on both revisions. We did not run the proofs with
-longer limits ourselves, because their models are deleted after each run. That survivor 23's
-analysis does not know the register file's pins is our reading of its frame-0 line and of the pin
-names, and was not seen in the analysis. The two survivors of the control draw
-(``dpt_scheduler.sv:159`` and ``dpt_engine.sv:785``) were not looked at, since that draw passes at 18
-of 20. The port-trace comparison covers the stimulus of the eleven existing runs only, and the reasons
-under Survivors are what rule out other inputs.
+The check stays at 25 of 30, one short of the bar, on both revisions. With the new rows, ``signoff
+run signoff/dpt.toml --only mutants -j 4`` on commit ``aa38e4a`` ends ``OPEN`` in 488 s, and the
+same with ``signoff/dpt-b.toml`` in 500 s. No RTL, testbench or case changed, so coverage,
+``bench-random`` and synthesis were not run again, and the bench check ran only for the patience
+comparison above. We did not run the proofs with longer limits ourselves, because their models are
+deleted after each run. That survivor 23's analysis does not know the register file's pins is our
+reading of its frame-0 line and of the pin names, and was not seen in the analysis. The two
+survivors of the control draw (``dpt_scheduler.sv:159`` and ``dpt_engine.sv:785``) were not looked
+at, since that draw passes at 18 of 20. The port-trace comparison covers the stimulus of the eleven
+existing runs only, and the reasons under Survivors are what rule out other inputs.
