@@ -37,3 +37,5 @@ or-queue-orientation,final (extracted),2,,,,20.3,0,6.8,,0,ir_drop.rst
 h15-hold-margin-15,final (extracted),2,,,,20.5,0,11.1,,0,ir_drop.rst
 release-a,sign-off,2,75777,11676,57.9,38.5,0,6.0,,0,signoff_release.rst
 release-b,sign-off,2,76112,11700,64.5,26.9,0,5.8,,0,signoff_release.rst
+release-1.0.1-a,sign-off,2,75777,11676,57.9,38.5,0,6.0,,0,signoff_release_1_0_1.rst
+release-1.0.1-b,sign-off,2,76112,11700,64.5,26.9,0,5.8,,0,signoff_release_1_0_1.rst
