@@ -149,6 +149,24 @@ the register interface at SS), where release 1.0 read 1.16 ps on ``csr_rdata[29]
 reset ports' recovery arcs count the synchronizers' clock latency, 250 and 223 ps at SS, as run record
 "Hand-off views of revision A read back" explains.
 
+DRC on further samples
+----------------------
+
+The sign-off's DRC runs the deck on a fifth of the die's windows, drawn by a seed. After the release
+run we ran the DRC check alone on the same release layouts with eight further seeds, ``signoff run
+signoff/dpt.toml --only drc --seed N`` for N from 1 to 8 and the same with ``signoff/dpt-b.toml``, each
+into a folder of its own. All 16 runs pass, on 69 windows of revision A and 66 of revision B each:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 706 s
+     note: the deck ran on 69 of the die's 345 windows; --seed draws others
+
+The draws overlap. We counted the windows that the nine draws reach together by the centre of each
+window's GDS on the grid of 15 by 23 windows (15 by 22 on revision B), and they reach 246 of revision
+A's 345 windows and 232 of revision B's 330, about 70% of each die. The markers in the rules that
+stock blocks also break (34,139 to 38,200 a run) were not judged, as in every run.
+
 Not checked
 -----------
 
@@ -158,9 +176,10 @@ Not checked
   because the sign-off's proofs and RAM-pin analyses stop at fixed CPU limits of 20 s and 23 s,
   which the patience setting does not lengthen. The port-trace comparison of run record "Mutants of
   the all-modules draw" stands in. It covers the stimulus of the eleven bench runs only.
-* DRC ran on 69 of the die's 345 windows of revision A and 66 of 330 of revision B, drawn by the
-  sign-off's default seed. The 36,826 and 36,460 markers in the rules that stock blocks also break
-  were not judged.
+* DRC ran on 69 of the die's 345 windows of revision A and 66 of 330 of revision B in the release
+  run, and on about 70% of each die over nine seeds (section DRC on further samples). The rest of
+  the windows were not checked, and the markers in the rules that stock blocks also break were not
+  judged.
 * The SRAMs are black boxes in LVS and DRC, and their timing and power come from typical-only views,
   so every path through them, the power and the IR drop are estimates.
 * Scan chains are not traced by the sign-off. The project's shift simulation covers them.
