@@ -7,3 +7,7 @@ FLOW_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 FLOW_TOOL_VARS += ROUTE_OVERFLOW_TCL=$(CURDIR)/tools/route_overflow.tcl
 # Tree skew bound of the place-and-route tool, reserve for routing included (run a3 in runs/)
 export CTS_TOOL_ARGS = -max_skew 15
+# Synthesis of the speed grade dpt_1g2 searches longer. At the grade's period gatesyn's default effort
+# put the scan netlist at 56.03% of revision B's free area, over its 56% ceiling. -effort high gave
+# 55.74% and +7.5 ps of setup at global route, -effort max 55.70% and +18.6 ps (run record "Speed grade dpt_1g2").
+GRADE_SYNTH_OPTIONS = -effort max

@@ -49,7 +49,10 @@ set_clock_latency 0 [all_clocks]
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-synthesize -stages $out_dir/stages
+# SYNTH_OPTIONS adds options of gatesyn's synthesize command, for a configuration that needs them.
+set options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} { set options $::env(SYNTH_OPTIONS) }
+synthesize -stages $out_dir/stages {*}$options
 
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
