@@ -4,11 +4,13 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/dpt.toml
 SIGNOFF_CONFIG_B = signoff/dpt-b.toml
+SIGNOFF_CONFIG_1G2 = signoff/dpt_1g2.toml
+GRADE_RESULTS = build/flow/results/asap7/dpt/1g2
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci test model-test cases function early signoff signoff-a signoff-b signoff-record signoff-record-b \
-	own-checks partial-b comparison clean signoff-record-a
+.PHONY: all ci test model-test cases function early early-1g2 signoff signoff-a signoff-b signoff-1g2 signoff-record \
+	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a
 
 all: place
 
@@ -32,16 +34,23 @@ function:
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
-# The project's own checks on the layout
-own-checks: check-floorplan check-vt check-vt-final check-clocks-final scan-sim xcheck equiv
+# The same on the speed grade's placed design
+early-1g2:
+	$(MAKE) --no-print-directory FLOW_VARIANT=1g2 place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1G2) --early $(GRADE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-1g2
 
-# Whole sign-off of both revisions, one after the other; each builds its layout to GDS and runs the
-# project's own checks first. Revision B needs revision A's routed layout, which its [frozen] table
-# compares it with.
+# The project's own checks on the layout
+own-checks: check-floorplan $(if $(START_UTILIZATION_CEILING),check-start-utilization) check-vt check-vt-final \
+	check-clocks-final scan-sim xcheck equiv
+
+# Whole sign-off of both revisions and the speed grade, one after the other; each builds its layout to
+# GDS and runs the project's own checks first. Revision B needs revision A's routed layout, and the grade
+# revision B's, which their [frozen] tables compare them with.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-a || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
 	exit $$status
 
 signoff-a:
@@ -53,7 +62,12 @@ signoff-b:
 	$(MAKE) --no-print-directory FLOW_VARIANT=b gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-b
 
-# The same with --record, which renews each revision's rows of runs/signoff.csv
+signoff-1g2:
+	$(MAKE) --no-print-directory FLOW_VARIANT=b gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=1g2 gds own-checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1G2) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-1g2
+
+# The same with --record, which renews each configuration's rows of runs/signoff.csv
 signoff-record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 
@@ -62,6 +76,9 @@ signoff-record-a:
 
 signoff-record-b:
 	$(MAKE) --no-print-directory signoff-b SIGNOFF_FLAGS=--record
+
+signoff-record-1g2:
+	$(MAKE) --no-print-directory signoff-1g2 SIGNOFF_FLAGS=--record
 
 # Layout groups of the sign-off on revision B, while working on it
 PARTIAL_B_GROUPS = lock,placement,macros,grid,routing,timing,clocks,equiv
@@ -82,7 +99,7 @@ comparison:
 		-o doc/revision_comparison.rst
 
 # Everything that CI runs on a landing
-ci: model-test xcheck bench-random function check-floorplan check-vt scan-sim equiv early
+ci: model-test xcheck bench-random function check-floorplan check-vt scan-sim equiv early early-1g2
 
 clean:
 	rm -rf build/flow build/signoff

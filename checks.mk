@@ -129,7 +129,7 @@ check-vt-final: $(FLOW_RESULTS)/6_final.def
 CLOCK_BUILD = $(CHECKS_BUILD)/clocks
 CLOCK_DEF = $(FLOW_RESULTS)/4_cts.def
 CLOCK_SPEF =
-CLOCK_SDC = flow/constraints/dpt_func.sdc
+CLOCK_SDC = $(FUNC_SDC)
 CLOCK_LEFS = $(CHECK_LEFS)
 CLOCK_LIBS = $(CHECK_SLOW_LIBS)
 # Without extracted wires, clock nets are estimated on M5, as in the tree's own hooks.
@@ -167,3 +167,33 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
 # Each check on small inputs, sound and faulty
 check-selftest:
 	$(PYTHON) -m pytest -q tests/test_checks.py
+
+# Failing paths by class of the step loop, on a routed layout at the slow and the fast corner, each
+# corner in a session of its own. grade-gap times revision B's routed layout against the speed grade's
+# functional constraints, the starting point of the grade's run record.
+.PHONY: timing-classes grade-gap
+
+TIMING_CLASS_DEF ?= $(FLOW_RESULTS)/6_final.def
+TIMING_CLASS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+TIMING_CLASS_SDC ?= $(FUNC_SDC)
+TIMING_CLASS_DIR ?= $(CHECKS_BUILD)/timing_classes/$(FLOW_VARIANT)
+TIMING_CLASS_LIBS_SS = $(VIEW_SLOW_LIBS)
+TIMING_CLASS_LIBS_FF = $(VIEW_FAST_LIBS)
+
+timing-classes: $(TIMING_CLASS_DEF)
+	mkdir -p $(TIMING_CLASS_DIR)
+	for corner in SS FF; do \
+		libs="$(TIMING_CLASS_LIBS_SS)"; test $$corner = SS || libs="$(TIMING_CLASS_LIBS_FF)"; \
+		TIMING_LEFS="$(VIEW_LEFS)" TIMING_LIBS="$$libs" TIMING_DEF=$(TIMING_CLASS_DEF) TIMING_SPEF=$(TIMING_CLASS_SPEF) \
+		TIMING_SDC=$(TIMING_CLASS_SDC) TIMING_OUT=$(TIMING_CLASS_DIR)/paths_$$corner.tsv \
+		$(LAYOUT_EXE) -exit -no_splash scripts/timing_paths.tcl > $(TIMING_CLASS_DIR)/paths_$$corner.log 2>&1 \
+			|| { tail -20 $(TIMING_CLASS_DIR)/paths_$$corner.log; exit 1; }; \
+		grep -h "^timing_paths\|^worst slack\|^tns" $(TIMING_CLASS_DIR)/paths_$$corner.log; \
+	done
+	$(PYTHON) scripts/timing_classes.py SS=$(TIMING_CLASS_DIR)/paths_SS.tsv FF=$(TIMING_CLASS_DIR)/paths_FF.tsv \
+		-o $(TIMING_CLASS_DIR)/classes.rst
+	cat $(TIMING_CLASS_DIR)/classes.rst
+
+grade-gap:
+	$(MAKE) --no-print-directory timing-classes FLOW_VARIANT=b TIMING_CLASS_SDC=flow/constraints/dpt_1g2_func.sdc \
+		TIMING_CLASS_DIR=$(CHECKS_BUILD)/timing_classes/gap

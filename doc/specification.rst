@@ -1134,3 +1134,80 @@ table holds the logic (sizes and buffers may differ), the ports and the order
 of the pins along each edge. The page "Pins and utilization of revisions A
 and B" compares the pin positions and the utilization of the two routed
 layouts.
+
+Speed grade dpt_1g2
+-------------------
+
+The GPU's faster bin runs the traverser's core clock at 1.2 GHz. The speed
+grade ``dpt_1g2`` is a drop-in for revision B: the same RTL, ports, pins and
+outline, closed again at the shorter period. Revisions A and B stay as
+released. The grade has a sign-off configuration of its own, with its own
+limits, its own functional constraints and a design file whose ``clk`` is
+0.833 ns. Modes, clocks and port names are those of ``dpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Item
+     - dpt_1g2
+     - Reason
+   * - ``core_clk``
+     - 0.833 ns (1.2 GHz); setup at SS with 5% OCV and 28 ps of
+       uncertainty, hold at SS and FF with 8 ps
+     - The faster bin's clock. Neither jitter nor on-chip variation shrinks
+       with the period, so uncertainty and derates stay as released.
+   * - ``cfg_clk``, ``scan_clk``
+     - ``core_clk`` divided by two inside the block (1.666 ns); scan shift
+       10 ns, as released
+     - The register clock keeps its two-core-cycle window; the tester's shift
+       clock does not change with the bin.
+   * - Port budgets
+     - ray 380, hit 470, leaf 425, displacement 330, AXI4-Lite 755 ps, as
+       released; ``csr_phase`` 667 ps against ``core_clk``
+     - The wires to the neighbours and their setup do not get faster with
+       the bin, so each budget keeps its value in ps. ``csr_phase`` is sampled
+       by the AXI4-Lite master on ``core_clk`` in every core cycle, so it keeps
+       its share of the core period (667 of 833 ps, as 755 of 943); 755 ps
+       would leave the master 50 ps.
+   * - Clock, reset and test ports
+     - 50% of their clock in functional mode, 40% in shift mode
+     - As released.
+   * - Outline and pins
+     - revision B's die, 143.424 x 214.92 um; every signal pin in revision
+       B's shape and place; macros may move
+     - The grade drops into revision B's place in the core. A pin that the
+       faster netlist would want elsewhere stays where revision B has it.
+   * - Starting utilization
+     - at most 56% (scan netlist over free core area)
+     - The die-cost ceiling of revision B, which uses 55.5%. Vt swaps,
+       placement and sizing after placement come first, and resynthesis only
+       as far as its area fits under the ceiling.
+   * - Power for IR analysis
+     - 3.4 mW per pyramid bank and 1.7 mW per other macro; static IR drop at
+       most 3% per rail
+     - Macro power scales with the clock (3.0 and 1.5 mW at 1.06 GHz). The
+       bump array and its feed points are revision B's.
+   * - Vt mix, layers
+     - LVT free, SLVT at most 28% of cells; signal M1 to M7, power M8 and M9
+     - As released.
+   * - Function
+     - release 1.0.1's RTL at ``CLIP_LANES`` = 2, unchanged; throughput goals
+       and the nine-cycle step loop as released; synthesized netlist at most
+       100,000 cells
+     - The grade changes no RTL, so the testbench and its cases are those of
+       release 1.0.1. 100,000 cells is twice the estimate of the Sizing
+       chapter, held on the synthesized netlist itself.
+   * - Clock plan (own check)
+     - ``core_clk`` register skew at most 30 ps and insertion at most 300 ps
+       at SS
+     - As released.
+
+The grade's functional constraints are revision B's with the core period at
+833 ps and the ``csr_phase`` budget at 667 ps; the shift constraints are the
+same file. The supply grid and its M9 pins stay revision B's unless the IR
+drop needs more, and any change to them is listed in the integration notes.
+The grade's sign-off configuration holds a frozen table against revision B's
+routed layout that keeps the ports, every pin's shape and the die and core.
+Its netlist is its own: it is synthesized from the same RTL against the
+grade's constraints, and the equivalence and RTL checks prove it.

@@ -21,7 +21,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis happens before the flow, which takes the netlist as it is.
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
-export SDC_FILE = $(FLOW_SOURCE)/constraints/dpt_func.sdc
+# A speed grade names its own functional constraints in FLOW_SDC.
+export SDC_FILE = $(or $(FLOW_SDC),$(FLOW_SOURCE)/constraints/dpt_func.sdc)
 export DPT_FUNC_SDC = $(SDC_FILE)
 
 # Floorplan

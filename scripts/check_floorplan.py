@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Holds a placed dpt DEF and the flow's settings to the floorplan and scan targets."""
+"""Holds a placed dpt DEF and the flow's settings to the floorplan and scan targets.
+
+With --ceiling, the cells of the DEF (the scan netlist on the floorplan, for a starting utilization)
+may take at most that share of the free core area.
+"""
 
 import argparse
 import fnmatch
@@ -156,7 +160,7 @@ class Report:
         self.failed += not passed
 
 
-def check_utilization(report, design, cells, plan, target, tolerance):
+def check_utilization(report, design, cells, plan, target, tolerance, ceiling=None):
     core = plan["core"]
     halo = plan["halo"]
     macros = [c for c in design["components"].values() if cells.get(c["master"], {}).get("class") == "BLOCK"]
@@ -176,6 +180,9 @@ def check_utilization(report, design, cells, plan, target, tolerance):
     report.item("utilization", abs(share - target) <= tolerance,
                 f"{area:.1f} um2 of cells on {free:.1f} um2 of free core area is {100 * share:.1f}% "
                 f"(target {100 * target:.0f}% within {100 * tolerance:.0f} points)")
+    if ceiling is not None:
+        report.item("utilization ceiling", share <= ceiling,
+                    f"{100 * share:.2f}% of the free core area, at most {100 * ceiling:.2f}% allowed")
 
 
 def check_keepouts(report, design, cells, plan):
@@ -342,6 +349,7 @@ def main():
     parser.add_argument("--lef-dir", action="append", required=True, help="folder of LEF files, repeatable")
     parser.add_argument("--utilization", type=float, help="target share of the free area; default the plan's")
     parser.add_argument("--tolerance", type=float, default=0.05, help="allowed distance from the target")
+    parser.add_argument("--ceiling", type=float, help="largest share of the free area that the cells may take")
     args = parser.parse_args()
 
     cells = {}
@@ -352,7 +360,8 @@ def main():
     settings = read_make_settings(args.config)
 
     report = Report()
-    check_utilization(report, design, cells, plan, args.utilization or plan["utilization"], args.tolerance)
+    check_utilization(report, design, cells, plan, args.utilization or plan["utilization"], args.tolerance,
+                      args.ceiling)
     check_keepouts(report, design, cells, plan)
     check_orientation(report, design, cells, plan)
     check_pins(report, design, plan)

@@ -1,5 +1,5 @@
 # Sign-off configuration of level dpt, revision B: revision A's netlist on the shorter outline
-include = ["signoff/dpt.limits.toml", "signoff/dpt.common.toml", "signoff/dpt-b.bumps.toml"]
+include = ["signoff/dpt.limits.toml", "signoff/dpt.modes.toml", "signoff/dpt.common.toml", "signoff/dpt-b.bumps.toml"]
 design = "design.json"
 name = "dpt-b"
 

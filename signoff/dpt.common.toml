@@ -1,12 +1,5 @@
-# Sign-off settings that both revisions of dpt share: modes, macro models, power, scan and listed exceptions
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/dpt_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/dpt_shift.sdc"]
+# Sign-off settings that both revisions of dpt and the speed grade dpt_1g2 share: macro models, power,
+# scan and listed exceptions. Each configuration names its modes' constraints.
 
 [[macro]]
 name = "fakeram_256x128"

@@ -1,5 +1,5 @@
 # Sign-off configuration of level dpt, revision A
-include = ["signoff/dpt.limits.toml", "signoff/dpt.common.toml", "signoff/dpt.bumps.toml"]
+include = ["signoff/dpt.limits.toml", "signoff/dpt.modes.toml", "signoff/dpt.common.toml", "signoff/dpt.bumps.toml"]
 design = "design.json"
 name = "dpt-$revision"
 

@@ -10,9 +10,10 @@ CASES = ROOT / "tests" / "cases" / "check_floorplan"
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 
-def run_check(case):
+def run_check(case, *options):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(CASES / f"{case}.def"),
-               "--plan", str(CASES / "plan.json"), "--config", str(CASES / f"{case}.mk"), "--lef-dir", str(LEF_DIR)]
+               "--plan", str(CASES / "plan.json"), "--config", str(CASES / f"{case}.mk"), "--lef-dir", str(LEF_DIR),
+               *options]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -34,3 +35,13 @@ def test_faulty_block_fails():
         "FAIL signal layers",
         "FAIL scan flops",
     }
+
+
+def test_utilization_ceiling():
+    result = run_check("good", "--ceiling", "1.0")
+    assert result.returncode == 0, result.stdout
+    assert "PASS utilization ceiling" in result.stdout
+    result = run_check("good", "--ceiling", "0.0005")
+    assert result.returncode == 1
+    failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
+    assert len(failed) == 1 and failed[0].startswith("FAIL utilization ceiling"), result.stdout
