@@ -177,6 +177,8 @@ TIMING_CLASS_DEF ?= $(FLOW_RESULTS)/6_final.def
 TIMING_CLASS_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 TIMING_CLASS_SDC ?= $(FUNC_SDC)
 TIMING_CLASS_DIR ?= $(CHECKS_BUILD)/timing_classes/$(FLOW_VARIANT)
+# Endpoints within this slack are listed, so that a class that passes shows how near it is.
+TIMING_CLASS_SLACK_PS = 30
 TIMING_CLASS_LIBS_SS = $(VIEW_SLOW_LIBS)
 TIMING_CLASS_LIBS_FF = $(VIEW_FAST_LIBS)
 
@@ -186,12 +188,13 @@ timing-classes: $(TIMING_CLASS_DEF)
 		libs="$(TIMING_CLASS_LIBS_SS)"; test $$corner = SS || libs="$(TIMING_CLASS_LIBS_FF)"; \
 		TIMING_LEFS="$(VIEW_LEFS)" TIMING_LIBS="$$libs" TIMING_DEF=$(TIMING_CLASS_DEF) TIMING_SPEF=$(TIMING_CLASS_SPEF) \
 		TIMING_SDC=$(TIMING_CLASS_SDC) TIMING_OUT=$(TIMING_CLASS_DIR)/paths_$$corner.tsv \
+		TIMING_SLACK_MAX_PS=$(TIMING_CLASS_SLACK_PS) \
 		$(LAYOUT_EXE) -exit -no_splash scripts/timing_paths.tcl > $(TIMING_CLASS_DIR)/paths_$$corner.log 2>&1 \
 			|| { tail -20 $(TIMING_CLASS_DIR)/paths_$$corner.log; exit 1; }; \
 		grep -h "^timing_paths\|^worst slack\|^tns" $(TIMING_CLASS_DIR)/paths_$$corner.log; \
 	done
 	$(PYTHON) scripts/timing_classes.py SS=$(TIMING_CLASS_DIR)/paths_SS.tsv FF=$(TIMING_CLASS_DIR)/paths_FF.tsv \
-		-o $(TIMING_CLASS_DIR)/classes.rst
+		--slack-max $(TIMING_CLASS_SLACK_PS) -o $(TIMING_CLASS_DIR)/classes.rst
 	cat $(TIMING_CLASS_DIR)/classes.rst
 
 grade-gap:

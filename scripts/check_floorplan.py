@@ -2,7 +2,8 @@
 """Holds a placed dpt DEF and the flow's settings to the floorplan and scan targets.
 
 With --ceiling, the cells of the DEF (the scan netlist on the floorplan, for a starting utilization)
-may take at most that share of the free core area.
+may take at most that share of the free core area; --utilization-only leaves out the checks that need
+placed cells.
 """
 
 import argparse
@@ -350,6 +351,8 @@ def main():
     parser.add_argument("--utilization", type=float, help="target share of the free area; default the plan's")
     parser.add_argument("--tolerance", type=float, default=0.05, help="allowed distance from the target")
     parser.add_argument("--ceiling", type=float, help="largest share of the free area that the cells may take")
+    parser.add_argument("--utilization-only", action="store_true",
+                        help="judge the utilization alone, as on a floorplan whose cells are not placed yet")
     args = parser.parse_args()
 
     cells = {}
@@ -362,11 +365,12 @@ def main():
     report = Report()
     check_utilization(report, design, cells, plan, args.utilization or plan["utilization"], args.tolerance,
                       args.ceiling)
-    check_keepouts(report, design, cells, plan)
-    check_orientation(report, design, cells, plan)
-    check_pins(report, design, plan)
-    check_layers(report, design, settings)
-    check_scan(report, design, cells)
+    if not args.utilization_only:
+        check_keepouts(report, design, cells, plan)
+        check_orientation(report, design, cells, plan)
+        check_pins(report, design, plan)
+        check_layers(report, design, settings)
+        check_scan(report, design, cells)
     print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} failed")
     sys.exit(1 if report.failed else 0)
 

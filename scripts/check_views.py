@@ -328,7 +328,8 @@ def pin_edges(size, shapes):
 
 
 def check_reference(lef_dump, reference_dump, misses, notes):
-    """Pins against an earlier revision: west, east and south pins stay, north pins move with the edge."""
+    """Pins against an earlier revision: west, east and south pins stay, north pins move with the edge, and
+    on an unchanged outline the supply pins stay too."""
     size, pins, shapes, _ = read_shapes(lef_dump)
     reference_size, reference_pins, reference_shapes, _ = read_shapes(reference_dump)
     if abs(size[0] - reference_size[0]) > 0.0005:
@@ -351,6 +352,17 @@ def check_reference(lef_dump, reference_dump, misses, notes):
         moved[edges[name]] += 1
     notes.append(f"reference: {sum(moved.values())} pins compared ({dict(moved)}), height {size[1]:.3f} um "
                  f"against {reference_size[1]:.3f} um, north pins moved by {shift:+.3f} um")
+    # On the same outline the supply pins, the straps that the parent joins, must be the same too.
+    if abs(shift) > 0.0005:
+        return
+    supplies = [name for name, pin in reference_pins.items() if pin["use"] in ("POWER", "GROUND")]
+    for name in supplies:
+        expected = sorted(reference_shapes.get(name, []))
+        found = sorted(shapes.get(name, []))
+        if found != expected:
+            misses.append(f"reference: supply pin {name} has {len(found)} shapes, {len(expected)} in the reference, "
+                          f"{len(set(found) ^ set(expected))} of them differ")
+    notes.append(f"reference: supply pins {', '.join(sorted(supplies))} compared shape for shape")
 
 
 def check_gds(path, top, lef_dump, misses, notes):

@@ -18,7 +18,8 @@ from pathlib import Path
 
 # The model's first point at zero clock slew must match the routed block's timing at no load before a
 # point is added, so that a table is never given the wrong arc's figures. The tool's own points lay up
-# to 0.4 ps off the routed block's timing in revision B, so the bound is the read-back's tolerance.
+# to 0.4 ps off the routed block's timing in revision B, so the default bound is the read-back's
+# tolerance; --tolerance-ps sets another.
 TOLERANCE_PS = 1.0
 
 
@@ -117,7 +118,7 @@ def group_end(text, opening):
     raise ModelError("a group without its closing brace")
 
 
-def patch(text, loads, deviations):
+def patch(text, loads, deviations, tolerance=TOLERANCE_PS):
     library = templates(text)
     patched, changed = [], 0
     last = 0
@@ -142,7 +143,7 @@ def patch(text, loads, deviations):
                 edge = "rise" if "rise" in kind else "fall"
                 quantity = "slew" if "transition" in kind else "arrival"
                 bare = entry["bare"][f"{quantity}_{side}_{edge}"]
-                if abs(bare - first) > TOLERANCE_PS:
+                if abs(bare - first) > tolerance:
                     raise ModelError(f"{port}: {'early' if early else 'late'} {kind} {first} ps in the model, "
                                      f"{bare:.3f} ps in the routed block")
                 deviations.append(abs(bare - first))
@@ -172,10 +173,13 @@ def main():
     parser.add_argument("model", help="timing model as the layout tool wrote it")
     parser.add_argument("loads", help="each output's timing at no load and at its constraint load")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--tolerance-ps", type=float, default=TOLERANCE_PS,
+                        help="largest difference of the model's first point from the routed block's timing")
     options = parser.parse_args()
     try:
         deviations = []
-        text, changed = patch(Path(options.model).read_text(), read_loads(options.loads), deviations)
+        text, changed = patch(Path(options.model).read_text(), read_loads(options.loads), deviations,
+                              options.tolerance_ps)
     except (ModelError, OSError, KeyError, ValueError) as error:
         print(f"model_load_points: FAIL, {options.model}: {error}")
         return 1

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Failing paths of a layout by class of the step loop.
 
-Reads the endpoint tables that flow/../scripts/timing_paths.tcl writes (one per corner) and sorts
-every endpoint whose slack is negative into the path classes of the speed grade's run record: bank
+Reads the endpoint tables that scripts/timing_paths.tcl writes (one per corner) and sorts every
+endpoint listed there (those under a slack limit) into the path classes of the speed grade's run record: bank
 read, clip array, reciprocal, sort and select, queue and next address, ports in and out, cfg_clk,
 the builder and the rest. Prints a table in reStructuredText with, for each corner, check and class,
-the failing endpoints, the worst slack and the total negative slack.
+the failing endpoints, the endpoints listed, the worst slack and the total negative slack.
 
     timing_classes.py SS=setup_ss.tsv FF=paths_ff.tsv [--title TEXT] [-o FILE]
 
@@ -71,35 +71,37 @@ def read_table(path):
 def summarize(rows):
     summary = {}
     for check, slack, start_clock, end_clock, start, end in rows:
-        if slack >= 0:
-            continue
         name = classify(start, end, start_clock, end_clock)
-        entry = summary.setdefault((check, name), {"count": 0, "worst": 0.0, "total": 0.0, "path": ""})
-        entry["count"] += 1
-        entry["total"] += slack
-        if slack < entry["worst"] or not entry["path"]:
-            entry["worst"] = min(entry["worst"], slack)
+        entry = summary.setdefault((check, name), {"count": 0, "listed": 0, "worst": None, "total": 0.0, "path": ""})
+        entry["listed"] += 1
+        if slack < 0:
+            entry["count"] += 1
+            entry["total"] += slack
+        if entry["worst"] is None or slack < entry["worst"]:
+            entry["worst"] = slack
             entry["path"] = f"{start} to {end}"
     return summary
 
 
-def table(corners, title):
+def table(corners, title, slack_max):
     lines = [f".. list-table:: {title}" if title else ".. list-table::", "   :header-rows: 1", "",
-             "   * - Corner and check", "     - Class", "     - Failing endpoints", "     - Worst (ps)",
-             "     - Total (ps)", "     - Worst path"]
+             "   * - Corner and check", "     - Class", "     - Failing endpoints",
+             f"     - Endpoints under {slack_max:g} ps", "     - Worst (ps)", "     - Total negative (ps)",
+             "     - Worst path"]
     for corner, rows in corners:
         summary = summarize(rows)
         for check in ("setup", "hold"):
-            failing = [name for name in CLASS_NAMES if (check, name) in summary]
-            count = sum(summary[(check, name)]["count"] for name in failing)
-            worst = min([summary[(check, name)]["worst"] for name in failing], default=0.0)
-            total = sum(summary[(check, name)]["total"] for name in failing)
-            lines += [f"   * - {corner} {check}", "     - all", f"     - {count}",
-                      f"     - {worst:.1f}" if count else "     - none", f"     - {total:.1f}", "     -"]
-            for name in failing:
+            listed = [name for name in CLASS_NAMES if (check, name) in summary]
+            count = sum(summary[(check, name)]["count"] for name in listed)
+            under = sum(summary[(check, name)]["listed"] for name in listed)
+            worsts = [summary[(check, name)]["worst"] for name in listed]
+            total = sum(summary[(check, name)]["total"] for name in listed)
+            lines += [f"   * - {corner} {check}", "     - all", f"     - {count}", f"     - {under}",
+                      f"     - {min(worsts):.1f}" if worsts else "     - none", f"     - {total:.1f}", "     -"]
+            for name in listed:
                 entry = summary[(check, name)]
                 lines += [f"   * - {corner} {check}", f"     - {name}", f"     - {entry['count']}",
-                          f"     - {entry['worst']:.1f}", f"     - {entry['total']:.1f}",
+                          f"     - {entry['listed']}", f"     - {entry['worst']:.1f}", f"     - {entry['total']:.1f}",
                           f"     - ``{entry['path']}``"]
     return "\n".join(lines) + "\n"
 
@@ -108,6 +110,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("tables", nargs="+", help="CORNER=FILE, as timing_paths.tcl wrote it")
     parser.add_argument("--title", default="")
+    parser.add_argument("--slack-max", type=float, default=0.0,
+                        help="the slack under which timing_paths.tcl listed endpoints, for the header")
     parser.add_argument("-o", "--output")
     args = parser.parse_args(argv)
     corners = []
@@ -116,7 +120,7 @@ def main(argv=None):
             parser.error(f"{item}: give CORNER=FILE")
         corner, path = item.split("=", 1)
         corners.append((corner, read_table(path)))
-    text = table(corners, args.title)
+    text = table(corners, args.title, args.slack_max)
     if args.output:
         with open(args.output, "w") as out:
             out.write(text)

@@ -2,12 +2,13 @@
 # out again at a 0.833 ns core clock, on revision B's outline with revision B's pins
 include = ["signoff/dpt_1g2.limits.toml", "signoff/dpt.common.toml", "signoff/dpt-b.bumps.toml"]
 design = "design_1g2.json"
-name = "dpt_1g2"
+name = "dpt_1g2$tag"
 
-# The layout judged; -D layout=b times revision B's routed layout against the grade's limits, the gap
-# that the grade's run record starts from.
+# The layout judged. -D layout=b -D tag=-gap times revision B's routed layout against the grade's
+# limits under another name, so that its figures are never recorded as the grade's.
 [vars]
 layout = "1g2"
+tag = ""
 
 # The functional mode at the grade's clock; scan shift as for dpt
 [[mode]]

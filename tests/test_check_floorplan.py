@@ -45,3 +45,12 @@ def test_utilization_ceiling():
     assert result.returncode == 1
     failed = [line for line in result.stdout.splitlines() if line.startswith("FAIL ")]
     assert len(failed) == 1 and failed[0].startswith("FAIL utilization ceiling"), result.stdout
+
+
+def test_utilization_only_judges_the_ceiling():
+    result = run_check("bad", "--utilization-only", "--ceiling", "1.0")
+    assert result.returncode == 0, result.stdout
+    result = run_check("bad", "--utilization-only", "--ceiling", "0.0005")
+    assert result.returncode == 1
+    assert [line.split(":")[0] for line in result.stdout.splitlines() if line.startswith("FAIL ")] == \
+        ["FAIL utilization ceiling"]

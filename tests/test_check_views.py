@@ -124,6 +124,24 @@ def test_shorter_revision_with_a_moved_south_pin_fails(views, tmp_path):
     assert "reference: south pin clk at" in output
 
 
+def test_same_outline_keeps_its_supply_pins(views, tmp_path):
+    status, output = check(views, VIEW_CHECK_REFERENCE=views / "view_case.lef")
+    assert status == 0, output
+    assert "reference: supply pins VDD, VSS compared shape for shape" in output
+
+
+def test_same_outline_with_a_moved_supply_pin_fails(views, tmp_path):
+    reference = tmp_path / "reference.lef"
+    text = (views / "view_case.lef").read_text()
+    power = re.search(r"  PIN VDD\n.*?  END VDD\n", text, re.S).group(0)
+    moved = re.sub(r"RECT\s+(\S+) ", lambda found: f"RECT {float(found.group(1)) + 1.0:.3f} ", power, count=1)
+    assert moved != power
+    reference.write_text(text.replace(power, moved))
+    status, output = check(views, VIEW_CHECK_REFERENCE=reference)
+    assert status != 0
+    assert "reference: supply pin VDD has" in output
+
+
 def test_lef_without_a_pin_fails(views, tmp_path):
     folder = faulty_copy(views, tmp_path, "view_case.lef",
                          lambda text: re.sub(r"  PIN in_b\[1\]\n.*?  END in_b\[1\]\n", "", text, flags=re.S))
