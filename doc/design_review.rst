@@ -204,3 +204,69 @@ revision A (run record "Sign-off of revision A") and the fix is in the frozen RT
 Model unit tests and the exact-intersection check are tests of the reference
 model. The cell counts, grid and IR checks and the floorplan check are flow
 runs, recorded in runs/.
+
+Speed grade dpt_1g2
+-------------------
+
+The section of the plan on the speed grade and the grade's draft limits were
+reviewed once before the limits were locked, by a reviewer who had no part in
+them. Four findings were taken into the plan and the specification (section
+Speed grade dpt_1g2). Each is closed by the grade's own sign-off and checks
+(run record "Speed grade dpt_1g2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 17 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - The draft shrank every port budget with the period (leaf 375 ps for
+       425). The tester across the channel still needs 425 ps, so a leaf
+       path that reached the pin 430 ps after the mean clock arrival would
+       have passed with only 380 ps left in silicon. The hidden shortfalls
+       were 38 to 88 ps on every interface.
+     - high
+     - Port budgets keep their released values in ps. Only ``csr_phase``,
+       which the master samples on ``core_clk`` in every cycle, keeps its
+       share of the core period (667 ps), in an entry of its own ahead of
+       ``csr_*``.
+     - the grade's sign-off slack on every port item at SS and FF, and the
+       delivered constraints read back
+     - closed: every port item passes at SS, TT and FF, the worst being
+       ``csr_phase`` at +47.3 ps (SS); the delivered constraints hold each
+       port's slack within 0.01 ps
+   * - S2
+     - Revision B's outline sits at the die-cost ceiling of about 56% with
+       55.5% used, which leaves about 80 um2. A resynthesis at a 12% shorter
+       period would have overrun it unseen.
+     - high
+     - Starting utilization stays at most 56% on revision B's outline. Vt
+       swaps, placement and sizing come first, and resynthesis only as far
+       as its area allows.
+     - the floorplan check's ceiling on the grade's scan netlist
+     - closed: 55.70%; synthesis at the default effort gave 56.03% and was
+       not used
+   * - S3
+     - With the same RTL and a locked testbench the mutants check keeps its
+       five survivors (25 of 30, 26 needed), so the grade cannot reach
+       ``SIGNOFF PASS`` for a reason that is not the grade's.
+     - high
+     - The grade inherits the mutants 'tool:' row and ends ``SIGNOFF OPEN``,
+       and its release says that it is not signed off.
+     - the grade's mutants run, its survivors compared with release 1.0.1's
+     - closed: the same 30 mutants, the same five survivors and the same
+       tool lines; row ``dpt_1g2:mutants``
+   * - S4
+     - The cell limit is the planned size, and the synthesized netlist may
+       hold 1.5 times it, so a ceiling of twice the estimate was really three
+       times the estimate.
+     - medium
+     - The grade's limits hold the synthesized netlist itself to 100,000
+       cells, twice the estimate. The released limits keep their setting.
+     - the sign-off's size check on the grade
+     - closed: 58,533 cells, buffers and ties aside (58,766 in all)

@@ -502,6 +502,78 @@ so every timing figure inside the block that passes through an SRAM, the
 block's power and its IR drop are estimates. The SRAM cells get twice the
 cell derate in the constraints for that reason.
 
+Speed grade dpt_1g2
+-------------------
+
+The speed grade ``dpt_1g2`` takes revision B's place in the core at a
+1.2 GHz core clock. Its outline, every signal pin and both supply pins are
+revision B's, shape for shape, so the parent's floorplan, channel wiring and
+bumps stay as they are for revision B. The RTL and the function are the
+same. The netlist is synthesized again from that RTL at the shorter period,
+so the grade has its own netlist, cell placement, scan chain order and clock
+tree. The macros stand where revision B has them. Its hand-off views are built and read
+back as for the revisions (``make views views-check FLOW_VARIANT=1g2``).
+
+What changes for the parent:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Revision B
+     - dpt_1g2
+   * - ``core_clk`` at ``clk``
+     - 0.943 ns
+     - 0.833 ns
+   * - ``cfg_clk``
+     - 1.886 ns
+     - 1.666 ns
+   * - ``csr_phase`` budget
+     - 755 ps
+     - 667 ps, the same share of the core period
+   * - Other port budgets
+     - ray 380, hit 470, leaf 425, displacement 330, AXI4-Lite 755 ps
+     - the same in ps
+   * - Test and reset port budgets
+     - 471.5 ps (half the period)
+     - 416.5 ps (half the period)
+   * - Setup slack at SS
+     - +26.9 ps
+     - +30.1 ps
+   * - Hold slack at FF (functional, shift)
+     - +6.3 ps, +5.8 ps
+     - +11.2 ps, +10.1 ps
+   * - Hold buffers in the routed block
+     - 11,537
+     - 12,424
+   * - Power on the workload (TT)
+     - 91.6 mW
+     - 103.8 mW, 73.7 mW of it in the macros
+   * - Static IR drop, ``VDD`` and ``VSS``
+     - 2.39% and 2.24%
+     - 2.70% (18.9 mV) and 2.49% (17.4 mV)
+   * - Supply pins (M9 straps)
+     - 25 ``VDD``, 26 ``VSS``
+     - unchanged
+   * - SLVT share of the cells
+     - 5.3%
+     - 6.2%
+
+The register ports keep their two-core-cycle window on ``cfg_clk``, so the
+multicycle exception of section Clocks holds at the top as it is. The IR
+drop rises with the macro power, which the specification scales with the
+clock (3.4 mW per pyramid bank, 1.7 mW per other macro), and stays under the
+3% limit from revision B's bumps. The grid was not changed. The hold buffers
+are on the SRAM inputs and the scan paths, as in revision B, and are part of
+the block.
+
+The grade's timing models differ from the routed block in one arc. At SS the
+hold arc of ``disp_tvalid`` in the model is 3.4 ps pessimistic (2.6 ps at FF),
+so a parent timed with the model sees up to 3.4 ps less hold slack on that
+port than the block has. Every other port agrees within 0.31 ps (run record
+"Speed grade dpt_1g2").
+
 Figures from the layout
 -----------------------
 
@@ -525,4 +597,6 @@ Figures from the layout
    * - Outline, utilization and pin positions of revision B against
        revision A
      - "Revision B on the shorter outline" and the generated comparison
-       ``doc/revision_comparison.rst``
+       "Pins and utilization of revisions A and B"
+   * - Timing, IR drop, power, hold buffers and views of the speed grade
+     - "Speed grade dpt_1g2"

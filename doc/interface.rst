@@ -280,6 +280,7 @@ phase`_).
      - ``core_clk``
      - 755 ps
      - High in the core cycle that ends on a rising edge of ``cfg_clk``.
+       The speed grade dpt_1g2 gives it 667 ps.
 
 Clock, resets and test (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,8 +300,8 @@ Clock, resets and test (south edge)
      - 1
      -
      -
-     - ``core_clk`` (0.943 ns) in functional mode, ``scan_clk`` (10 ns) in
-       shift mode.
+     - ``core_clk`` (0.943 ns, 0.833 ns in the speed grade dpt_1g2) in
+       functional mode, ``scan_clk`` (10 ns) in shift mode.
    * - ``rst_n``
      - in
      - 1

@@ -1168,8 +1168,9 @@ limits, its own functional constraints and a design file whose ``clk`` is
      - The wires to the neighbours and their setup do not get faster with
        the bin, so each budget keeps its value in ps. ``csr_phase`` is sampled
        by the AXI4-Lite master on ``core_clk`` in every core cycle, so it keeps
-       its share of the core period (667 of 833 ps, as 755 of 943); 755 ps
-       would leave the master 50 ps.
+       its share of the core period (667 of 833 ps, as 755 of 943). A budget
+       of 755 ps would leave the block's own path to the pin 50 ps of the
+       period, less the setup uncertainty.
    * - Clock, reset and test ports
      - 50% of their clock in functional mode, 40% in shift mode
      - As released.
