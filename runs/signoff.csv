@@ -43,3 +43,25 @@ dpt-b,setup_slack_ns,0.02692
 dpt-b,synth_cells,58622
 dpt-b,timed_endpoints,60408
 dpt-b,wire_length_um,536572
+dpt_1g2,bench_build_cycles,582
+dpt_1g2,bench_build_triangles,9
+dpt_1g2,bench_clip_lanes,2
+dpt_1g2,bench_cycles,5230
+dpt_1g2,bench_loaded_cycles,4626
+dpt_1g2,bench_loaded_steps,2313
+dpt_1g2,bench_step_latency,9
+dpt_1g2,build_cycles_per_triangle,64.6667
+dpt_1g2,cell_area_um2,11885.5
+dpt_1g2,core_area_um2,29295.3
+dpt_1g2,die_area_um2,30824.7
+dpt_1g2,excepted_endpoints,24
+dpt_1g2,exceptions,8
+dpt_1g2,hold_slack_ns,0.010104
+dpt_1g2,max_delays_ns,4.4165
+dpt_1g2,node_step_rate,1
+dpt_1g2,period_ns,0.833
+dpt_1g2,power_mw,103.799
+dpt_1g2,setup_slack_ns,0.030119
+dpt_1g2,synth_cells,58766
+dpt_1g2,timed_endpoints,60408
+dpt_1g2,wire_length_um,534770

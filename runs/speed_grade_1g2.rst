@@ -191,10 +191,12 @@ Sign-off
 The whole sign-off of g3, ``make signoff-record-1g2`` on commit ``d279775``
 (the grade's own checks, then ``signoff run signoff/dpt_1g2.toml --record``).
 Every check passes but the mutants check, which is open on its 'tool:' row,
-so **the grade is not signed off**.
+so **the grade is not signed off**. The command took 25.6 minutes at eight
+jobs and wrote the grade's first rows into ``runs/signoff.csv``.
 
 .. code-block:: text
 
+   SIGNOFF OPEN dpt_1g2 (not signed off): 28 passed; open: mutants; not applicable: antenna, rebuilt, levels, faults, record
    PASS  frozen       3 of 3 items passed
      ports 0 changes; pins 0 changes; outline 0 changes
    PASS  slack        42 of 42 items passed
