@@ -9,7 +9,7 @@ GRADE_RESULTS = build/flow/results/asap7/dpt/1g2
 SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci test model-test cases function early early-1g2 signoff signoff-a signoff-b signoff-1g2 signoff-record \
+.PHONY: all ci test model-test cases function function-1g2 early early-1g2 signoff signoff-a signoff-b signoff-1g2 signoff-record \
 	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a
 
 all: place
@@ -29,6 +29,10 @@ cases:
 # area, which only a layout gives, so they are judged in the whole sign-off.
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# The speed grade's design file and its testbench runs at the grade's clock
+function-1g2:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1G2) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/function-1g2
 
 # Constraints and taps on the placed design
 early: place
@@ -99,7 +103,7 @@ comparison:
 		-o doc/revision_comparison.rst
 
 # Everything that CI runs on a landing
-ci: model-test xcheck bench-random function check-floorplan check-vt scan-sim equiv early early-1g2
+ci: model-test xcheck bench-random function function-1g2 check-floorplan check-vt scan-sim equiv early early-1g2
 
 clean:
 	rm -rf build/flow build/signoff

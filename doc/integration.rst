@@ -505,7 +505,7 @@ cell derate in the constraints for that reason.
 Speed grade dpt_1g2
 -------------------
 
-The speed grade ``dpt_1g2`` takes revision B's place in the core at a
+The speed grade ``dpt_1g2`` takes revision B's place in the GPU core at a
 1.2 GHz core clock. Its outline, every signal pin and both supply pins are
 revision B's, shape for shape, so the parent's floorplan, channel wiring and
 bumps stay as they are for revision B. The RTL and the function are the

@@ -1160,8 +1160,8 @@ limits, its own functional constraints and a design file whose ``clk`` is
    * - ``cfg_clk``, ``scan_clk``
      - ``core_clk`` divided by two inside the block (1.666 ns); scan shift
        10 ns, as released
-     - The register clock keeps its two-core-cycle window; the tester's shift
-       clock does not change with the bin.
+     - The register clock keeps its two-core-cycle window, and the scan tester's
+       shift clock does not change with the bin.
    * - Port budgets
      - ray 380, hit 470, leaf 425, displacement 330, AXI4-Lite 755 ps, as
        released; ``csr_phase`` 667 ps against ``core_clk``
@@ -1198,17 +1198,26 @@ limits, its own functional constraints and a design file whose ``clk`` is
        100,000 cells
      - The grade changes no RTL, so the testbench and its cases are those of
        release 1.0.1. 100,000 cells is twice the estimate of the Sizing
-       chapter, held on the synthesized netlist itself.
+       chapter, held on the synthesized netlist's logic cells (buffers and
+       ties aside).
    * - Clock plan (own check)
      - ``core_clk`` register skew at most 30 ps and insertion at most 300 ps
        at SS
      - As released.
 
+The grade starts from revision B's routed layout, whose worst setup path at
+SS takes 916 ps with the uncertainty (+26.9 ps at 0.943 ns). At 0.833 ns that
+leaves 83 ps, about 9% of the logic delay, to find in synthesis, Vt, sizing,
+placement and the clock tree. The bank read (SRAM access and bank mux in
+cycle 1) is the one path with a fixed part.
+
 The grade's functional constraints are revision B's with the core period at
-833 ps and the ``csr_phase`` budget at 667 ps; the shift constraints are the
+833 ps and the ``csr_phase`` budget at 667 ps. The shift constraints are the
 same file. The supply grid and its M9 pins stay revision B's unless the IR
 drop needs more, and any change to them is listed in the integration notes.
 The grade's sign-off configuration holds a frozen table against revision B's
 routed layout that keeps the ports, every pin's shape and the die and core.
-Its netlist is its own: it is synthesized from the same RTL against the
-grade's constraints, and the equivalence and RTL checks prove it.
+Its netlist is its own. It is synthesized from the same RTL against the
+grade's constraints, and the equivalence and RTL checks prove it. With the
+same RTL and testbench the mutants check keeps release 1.0.1's five survivors
+and its 'tool:' row, so the grade ends ``SIGNOFF OPEN`` as the revisions do.
