@@ -43,3 +43,6 @@ release-1.0.1-b,sign-off,2,76112,11700,64.5,26.9,0,5.8,,0,signoff_release_1_0_1.
 1g2-g1,placement,2,,10532.6,58.1,20.8,0,,,,speed_grade_1g2.rst
 1g2-g2,sign-off timing,2,,,,34.2,0,12.6,0,,speed_grade_1g2.rst
 1g2-g3,sign-off,2,76992,11885,65.5,30.1,0,10.1,0,0,speed_grade_1g2.rst
+release-1.1-a,sign-off,2,75777,11676,57.9,38.5,0,6.0,,0,signoff_release_1_1.rst
+release-1.1-b,sign-off,2,76112,11700,64.5,26.9,0,5.8,,0,signoff_release_1_1.rst
+release-1.1-1g2,sign-off,2,76992,11885,65.5,30.1,0,10.1,,0,signoff_release_1_1.rst
