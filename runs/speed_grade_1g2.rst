@@ -323,9 +323,11 @@ The read-back fails on one arc: the hold arc of ``disp_tvalid`` in both models
 is pessimistic against the routed block, by 3.4 ps at SS and 2.6 ps at FF,
 with both timed at zero input slew. Every other port agrees within 0.31 ps.
 The model's table gives the same figure when the parasitics are read before
-the constraints. The path runs from the input buffer through an AND gate
-and four repair inverters, and we have not found why the model's figure for
-it differs. It stays a miss of the grade's views. The model errs on the safe
+the constraints. Written and timed without parasitics, model and block agree
+exactly on this arc (fall hold 94.7 ps at SS in both), so the difference lies
+in how the model writer takes the extracted wires of some net on the path.
+The path runs from the input buffer, 13 um of M6 from the pin, through an
+AND gate and four repair inverters, and we have not found which net it is. It stays a miss of the grade's views. The model errs on the safe
 side, so a parent timed with it sees up to 3.4 ps less hold slack on that
 port than the block has.
 
