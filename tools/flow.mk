@@ -11,3 +11,5 @@ export CTS_TOOL_ARGS = -max_skew 15
 # put the scan netlist at 56.03% of revision B's free area, over its 56% ceiling. -effort high gave
 # 55.74% and +7.5 ps of setup at global route, -effort max 55.70% and +18.6 ps (run record "Speed grade dpt_1g2").
 GRADE_SYNTH_OPTIONS = -effort max
+# The ECO stage of revision B1 keeps its touched nets below M6 with the layout tool's per-net layer range.
+ECO_ROUTE_VARS = ECO_ROUTE_TCL=$(CURDIR)/tools/eco_route.tcl
