@@ -17,6 +17,7 @@ SIGNAL_TOP_LAYER = "M7"
 SCAN_TWIN = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFHQ|DFFLQN|DFFLQ)x")
 SYNCHRONIZER = re.compile(r"^u_clocking/u_\w+_sync/stage_[12]")
+SPARE = re.compile(r"^spare_")
 SCAN_CHAINS = 16
 ORIENTATION_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
@@ -169,7 +170,8 @@ def check_utilization(report, design, cells, plan, target, tolerance, ceiling=No
     hard = [b["box"] for b in design["blockages"] if not b["soft"]]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(grown + hard, core)
     area = 0.0
-    for component in design["components"].values():
+    spares = []
+    for name, component in design["components"].items():
         cell = cells.get(component["master"])
         if cell is None:
             report.item("cells", False, f"{component['master']} is in no LEF")
@@ -177,6 +179,10 @@ def check_utilization(report, design, cells, plan, target, tolerance, ceiling=No
         if cell["class"] == "BLOCK" or "WELLTAP" in cell["class"] or "SPACER" in cell["class"]:
             continue
         area += cell["size"][0] * cell["size"][1]
+        if SPARE.match(name):
+            spares.append(cell["size"][0] * cell["size"][1])
+    if spares:
+        print(f"NOTE spare cells: {len(spares)} cells of {sum(spares):.1f} um2, counted in the utilization")
     share = area / free if free > 0 else float("inf")
     report.item("utilization", abs(share - target) <= tolerance,
                 f"{area:.1f} um2 of cells on {free:.1f} um2 of free core area is {100 * share:.1f}% "
@@ -296,11 +302,18 @@ def check_layers(report, design, settings):
 
 def check_scan(report, design, cells):
     components = design["components"]
-    plain = sorted(n for n, c in components.items() if PLAIN_FLOP.match(c["master"]) and not SYNCHRONIZER.match(n))
+    # Spare flops stay plain and off the chains, so that a metal-only change can wire one in with its own clock.
+    plain = sorted(n for n, c in components.items()
+                   if PLAIN_FLOP.match(c["master"]) and not SYNCHRONIZER.match(n) and not SPARE.match(n))
     scan = [n for n, c in components.items() if SCAN_TWIN.match(c["master"])]
     report.item("scan flops", not plain and bool(scan),
-                f"{len(scan)} scan flops, {len(plain)} plain flops outside the synchronizers"
+                f"{len(scan)} scan flops, {len(plain)} plain flops outside the synchronizers and spares"
                 + (f", such as {plain[0]}" if plain else ""))
+    spare_plain = [n for n, c in components.items() if SPARE.match(n) and PLAIN_FLOP.match(c["master"])]
+    spare_scan = sorted(n for n, c in components.items() if SPARE.match(n) and SCAN_TWIN.match(c["master"]))
+    if spare_plain or spare_scan:
+        report.item("spare flops", not spare_scan, f"{len(spare_plain)} plain spare flops, {len(spare_scan)} spare "
+                    f"scan flops" + (f", such as {spare_scan[0]}" if spare_scan else ""))
 
     net_of = {}
     driver = {}

@@ -10,6 +10,8 @@ from collections import defaultdict
 PORT_PATTERN = re.compile(r"^(\w+)\[(\d+)\]$")
 INSTANCE_PATTERN = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 SCAN_CELL_PATTERN = re.compile(r"^SDF")
+FLOP_CELL_PATTERN = re.compile(r"^(SDF|DFF)")
+SPARE_PATTERN = re.compile(r"^spare_")
 
 
 class ChainError(Exception):
@@ -45,6 +47,10 @@ def read_chains(path):
         flops = [row["instance"] for row in inner if row["kind"] == "flop"]
         if not flops:
             raise ChainError(f"chain {number}: no flop")
+        # Spare flops stay off the chains, so that a metal-only change can wire one in with its own clock.
+        spares = [name for name in flops if SPARE_PATTERN.match(name)]
+        if spares:
+            raise ChainError(f"chain {number}: spare flop {spares[0]} is on the chain")
         result.append({
             "chain": number,
             "input": int(input_port.group(2)),
@@ -81,6 +87,7 @@ def check_netlist(chains, path):
     unchained = sorted(name for name, cell in cells.items() if SCAN_CELL_PATTERN.match(cell) and name not in listed)
     if unchained:
         raise ChainError(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
+    return sum(1 for name, cell in cells.items() if SPARE_PATTERN.match(name) and FLOP_CELL_PATTERN.match(cell))
 
 
 def write_include(chains, path):
@@ -107,17 +114,19 @@ def main():
     parser.add_argument("--include", required=True, help="SystemVerilog include for the testbench")
     args = parser.parse_args()
 
+    spare_flops = 0
     try:
         chains = read_chains(args.chains)
         if args.netlist:
-            check_netlist(chains, args.netlist)
+            spare_flops = check_netlist(chains, args.netlist)
     except (ChainError, OSError, ValueError) as error:
         print(f"scan_chains: FAIL, {error}")
         return 1
 
     write_include(chains, args.include)
     lengths = [len(chain["flops"]) for chain in chains]
-    print(f"scan_chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all")
+    print(f"scan_chains: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} in all"
+          + (f", {spare_flops} spare flops off the chains" if spare_flops else ""))
     return 0
 
 

@@ -1,5 +1,6 @@
 # Sign-off configuration of level dpt, revision B: revision A's netlist on the shorter outline
-include = ["signoff/dpt.limits.toml", "signoff/dpt.modes.toml", "signoff/dpt.common.toml", "signoff/dpt-b.bumps.toml"]
+include = ["signoff/dpt.limits.toml", "signoff/dpt.modes.toml", "signoff/dpt.common.toml", "signoff/dpt-b.bumps.toml",
+    "signoff/dpt-b.outline.toml"]
 design = "design.json"
 name = "dpt-b"
 
@@ -12,21 +13,10 @@ gds = "build/flow/results/asap7/dpt/b/6_final.gds"
 # Revision A's repair after the clock tree rebuilt 784 logic cones, which a new placement cannot
 # repeat, so the comparison starts before that step. The logic may differ only in sizes and buffers,
 # and the ports not at all. Each pin keeps its edge and its place along it, while the pin shapes and
-# the outline move with the north strip.
+# the outline move with the north strip. The spare cells are revision B's own: islands of gates and plain
+# flops with their inputs tied and outputs open, placed with the power grid for later metal-only changes.
 [frozen]
 start = "build/flow/results/asap7/dpt/a/3_place.def"
 keep = ["logic", "ports", "pin_order"]
-reason = "revision B is revision A's netlist placed, buffered and routed again on a shorter outline"
-
-# Outline of revision B: revision A's die less a strip of 54 rows (14.58 um) along the north edge
-[[goal]]
-figure = "die_area_um2"
-max = 30825
-[[goal]]
-figure = "die_width_um"
-min = 143.424
-max = 143.424
-[[goal]]
-figure = "die_height_um"
-min = 214.92
-max = 214.92
+except = ["spare_*"]
+reason = "revision B is revision A's netlist placed, buffered and routed again on a shorter outline, with spare cells that drive nothing"

@@ -10,11 +10,27 @@ CASES = ROOT / "tests" / "cases" / "check_floorplan"
 LEF_DIR = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
 
 
-def run_check(case, *options):
-    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"), "--def", str(CASES / f"{case}.def"),
-               "--plan", str(CASES / "plan.json"), "--config", str(CASES / f"{case}.mk"), "--lef-dir", str(LEF_DIR),
-               *options]
+def run_check(case, *options, design=None):
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+               "--def", str(design or CASES / f"{case}.def"), "--plan", str(CASES / "plan.json"),
+               "--config", str(CASES / f"{case}.mk"), "--lef-dir", str(LEF_DIR), *options]
     return subprocess.run(command, capture_output=True, text=True)
+
+
+# A spare island of the sound block: a flop and its tie cell
+SPARES = """\
+    - spare_0_0_dff_0 {flop} + FIXED ( 24000 50000 ) N ;
+    - spare_0_0_tie TIELOx1_ASAP7_75t_L + FIXED ( 25080 50000 ) N ;
+"""
+
+
+def with_spares(tmp_path, flop="DFFHQNx1_ASAP7_75t_L"):
+    text = (CASES / "good.def").read_text()
+    text = text.replace("COMPONENTS 5 ;", "COMPONENTS 7 ;")
+    text = text.replace("END COMPONENTS", SPARES.format(flop=flop) + "END COMPONENTS")
+    path = tmp_path / "spares.def"
+    path.write_text(text)
+    return path
 
 
 def test_sound_block_passes():
@@ -54,3 +70,25 @@ def test_utilization_only_judges_the_ceiling():
     assert result.returncode == 1
     assert [line.split(":")[0] for line in result.stdout.splitlines() if line.startswith("FAIL ")] == \
         ["FAIL utilization ceiling"]
+
+
+def test_spares_count_in_the_utilization(tmp_path):
+    # The sound block takes 0.063% of its free area, and 0.082% with the spare island.
+    result = run_check("good", "--utilization-only", "--ceiling", "0.0007")
+    assert result.returncode == 0, result.stdout
+    result = run_check("good", "--utilization-only", "--ceiling", "0.0007", design=with_spares(tmp_path))
+    assert result.returncode == 1, result.stdout
+    assert "NOTE spare cells: 2 cells of 0.3 um2, counted in the utilization" in result.stdout
+    assert [line.split(":")[0] for line in result.stdout.splitlines() if line.startswith("FAIL ")] == \
+        ["FAIL utilization ceiling"]
+
+
+def test_spare_flops_stay_plain(tmp_path):
+    result = run_check("good", design=with_spares(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert "PASS spare flops: 1 plain spare flops, 0 spare scan flops" in result.stdout
+    # A spare scan flop is also a scan flop on no chain.
+    result = run_check("good", design=with_spares(tmp_path, flop="SDFHx1_ASAP7_75t_L"))
+    assert result.returncode == 1
+    assert [line.split(":")[0] for line in result.stdout.splitlines() if line.startswith("FAIL ")] == \
+        ["FAIL spare flops", "FAIL scan chains"]

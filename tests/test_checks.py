@@ -138,6 +138,27 @@ def test_scan_fails_flop_left_off_chain_file(build):
     assert "1 scan flops on no chain, first first_1" in result.stdout
 
 
+def test_scan_leaves_spare_flops_off_the_chains(build, tmp_path):
+    netlist = (CASES / "scan" / "two_chains.v").read_text().replace(
+        "  TAPCELL_ASAP7_75t_L tap_0 ();",
+        "  DFFHQNx1_ASAP7_75t_L spare_0_0_dff_0 (.CLK(logic_0), .D(logic_0), .QN());\n  TAPCELL_ASAP7_75t_L tap_0 ();")
+    (tmp_path / "spare.v").write_text(netlist)
+    result = make("scan-sim", build, SCAN_BUILD=build / "scan_spare", SCAN_NETLIST=tmp_path / "spare.v",
+                  SCAN_CHAINS=CASES / "scan" / "two_chains.tsv", SCAN_MODELS="")
+    assert result.returncode == 0, output(result)
+    assert "5 in all, 1 spare flops off the chains" in result.stdout
+    assert "SCAN PASS: 2 chains" in result.stdout
+
+
+def test_scan_fails_spare_flop_on_a_chain(build, tmp_path):
+    chains = (CASES / "scan" / "two_chains.tsv").read_text().replace("\tfirst_1\t", "\tspare_0_0_dff_0\t")
+    (tmp_path / "spare.tsv").write_text(chains)
+    result = make("scan-sim", build, SCAN_BUILD=build / "scan_spare_chain",
+                  SCAN_NETLIST=CASES / "scan" / "two_chains.v", SCAN_CHAINS=tmp_path / "spare.tsv", SCAN_MODELS="")
+    assert result.returncode != 0
+    assert "chain 0: spare flop spare_0_0_dff_0 is on the chain" in result.stdout
+
+
 # Testbench from random register contents
 def run_bench_random(build, stand_in):
     sources = f"{CASES / 'bench' / stand_in}.sv {CASES / 'bench' / 'step_pair_tb.sv'}"

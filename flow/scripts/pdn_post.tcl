@@ -214,4 +214,9 @@ puts "pdn_post: $bridges M8 straps joined across macro halos"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Spare cells, where the configuration names their script
+if {[info exists ::env(SPARE_CELLS_TCL)] && $::env(SPARE_CELLS_TCL) ne ""} {
+  source $::env(SPARE_CELLS_TCL)
+}
+
 write_def $::env(RESULTS_DIR)/2_floorplan.def

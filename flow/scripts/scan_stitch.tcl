@@ -113,6 +113,10 @@ set flops {core_clk {} cfg_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
+  # Spare flops are plain flops off the chains, so that a metal-only change can wire one in with its own clock.
+  if {[string match spare_* $name]} {
+    error "scan_stitch: spare flop $name is a scan flop"
+  }
   if {[regexp {^u_clocking/u_(core|cfg|divider)_sync/stage_} [string map {\\ {}} $name]]} {
     error "scan_stitch: synchronizer flop $name is a scan flop"
   }

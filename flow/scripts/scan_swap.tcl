@@ -10,6 +10,8 @@ foreach inst [$block getInsts] {
   if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(.+)$} [$master getName] -> drive vt]} {
     continue
   }
+  # Spare flops stay plain and off the chains, so that a metal-only change can wire one in with its own clock.
+  if {[string match spare_* [$inst getName]]} continue
   set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
   if {$twin eq "NULL"} {
     error "scan_swap: no scan twin for [$master getName]"
@@ -38,7 +40,7 @@ foreach inst [$block getInsts] {
 
 set left 0
 foreach inst [$block getInsts] {
-  if {[string match DFFHQN* [[$inst getMaster] getName]]} { incr left }
+  if {[string match DFFHQN* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr left }
 }
 if {$left > 0} {
   error "scan_swap: $left DFFHQN flops left"
