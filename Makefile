@@ -10,10 +10,11 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci test model-test cases function function-1g2 early early-1g2 signoff signoff-a signoff-b signoff-1g2 signoff-record \
-	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a
+	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a signoff-b1 signoff-record-b1
 
 all: place
 
+include eco.mk
 include flow/Makefile.inc
 include checks.mk
 
@@ -47,13 +48,15 @@ early-1g2:
 own-checks: check-floorplan $(if $(START_UTILIZATION_CEILING),check-start-utilization) check-vt check-vt-final \
 	check-clocks-final scan-sim xcheck equiv
 
-# Whole sign-off of both revisions and the speed grade, one after the other; each builds its layout to
-# GDS and runs the project's own checks first. Revision B needs revision A's routed layout, and the grade
-# revision B's, which their [frozen] tables compare them with.
+# Whole sign-off of revisions A, B and B1 and the speed grade, one after the other; each builds its
+# layout to GDS and runs the project's own checks first. Revision B needs revision A's routed layout, and
+# revision B1 and the grade revision B's, which their [frozen] tables compare them with. Revision B1's
+# layout is the ECO stage on revision B's routed database.
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-a || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory signoff-b1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
 	exit $$status
 
@@ -65,6 +68,13 @@ signoff-b:
 	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
 	$(MAKE) --no-print-directory FLOW_VARIANT=b gds own-checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-b
+
+signoff-b1:
+	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=b gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=b1 synth gds
+	$(MAKE) --no-print-directory own-checks-b1
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-b1
 
 signoff-1g2:
 	$(MAKE) --no-print-directory FLOW_VARIANT=b gds
@@ -80,6 +90,9 @@ signoff-record-a:
 
 signoff-record-b:
 	$(MAKE) --no-print-directory signoff-b SIGNOFF_FLAGS=--record
+
+signoff-record-b1:
+	$(MAKE) --no-print-directory signoff-b1 SIGNOFF_FLAGS=--record
 
 signoff-record-1g2:
 	$(MAKE) --no-print-directory signoff-1g2 SIGNOFF_FLAGS=--record
@@ -103,7 +116,7 @@ comparison:
 		-o doc/revision_comparison.rst
 
 # Everything that CI runs on a landing
-ci: model-test xcheck bench-random function function-1g2 check-floorplan check-vt scan-sim equiv early early-1g2
+ci: model-test xcheck bench-random function function-1g2 function-b1 check-floorplan check-vt scan-sim equiv early early-1g2
 
 clean:
 	rm -rf build/flow build/signoff

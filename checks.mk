@@ -28,7 +28,9 @@ CHECK_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Netlist of the placed design
 LAYOUT_NETLIST = $(CHECKS_BUILD)/layout/3_place.v
 
-$(LAYOUT_NETLIST): $(FLOW_RESULTS)/3_place.odb
+LAYOUT_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+$(LAYOUT_NETLIST): $(LAYOUT_DB)
 	mkdir -p $(@D)
 	$(call layout_netlist,$(abspath $<),$@)
 
@@ -200,3 +202,27 @@ timing-classes: $(TIMING_CLASS_DEF)
 grade-gap:
 	$(MAKE) --no-print-directory timing-classes FLOW_VARIANT=b TIMING_CLASS_SDC=flow/constraints/dpt_1g2_func.sdc \
 		TIMING_CLASS_DIR=$(CHECKS_BUILD)/timing_classes/gap
+
+# DRC on further window samples
+# Each seed draws other windows of the die. A seed whose folder already holds report.json is taken as
+# it is. After the layout changes, its seed folders must be removed by hand, because the tally refuses
+# runs that judged another GDS than the one in place.
+.PHONY: drc-windows drc-window-runs
+
+DRC_WINDOW_CONFIG ?= signoff/dpt-b1.toml
+DRC_WINDOW_NAME ?= b1
+DRC_WINDOW_SEEDS ?= $(shell seq 1 8)
+DRC_WINDOW_THREADS ?= 4
+DRC_WINDOW_RUNS = $(foreach seed,$(DRC_WINDOW_SEEDS),$(SIGNOFF_OUT)/drc-$(DRC_WINDOW_NAME)-s$(seed))
+
+drc-windows:
+	$(MAKE) --no-print-directory -j 2 drc-window-runs
+	$(PYTHON) scripts/drc_windows.py $(DRC_WINDOW_RUNS) --require-all \
+		-o $(SIGNOFF_OUT)/drc-$(DRC_WINDOW_NAME)-windows.rst
+
+drc-window-runs: $(addsuffix /report.json,$(DRC_WINDOW_RUNS))
+
+# A failed DRC still leaves report.json for the tally to report. A run that leaves none fails here.
+$(SIGNOFF_OUT)/drc-$(DRC_WINDOW_NAME)-s%/report.json:
+	$(SIGNOFF) run $(DRC_WINDOW_CONFIG) --only drc --seed $* -j $(DRC_WINDOW_THREADS) --out $(@D) > $(@D).log 2>&1; \
+		tail -3 $(@D).log; test -f $@
