@@ -50,8 +50,8 @@ build/views/b/$(VIEW_TOP).lef:
 endif
 
 # Own checks of revision B1 on its routed netlist and layout: Vt share, clocks, scan shift through
-# revision B's chains, equivalence of the final netlist with the patched RTL, and the four-state reset
-# run on the patched RTL and its synthesized netlist. The routed netlist is not that run's input: there
+# revision B's chains, the four-state reset run on the patched RTL and its synthesized netlist, and the
+# timing of the paths through the change. The sign-off's equiv and rtl checks prove the final netlist. The routed netlist is not that run's input: there
 # scan_out is the last flop of each chain, a data register without reset, which the run counts as an
 # unknown control output.
 B1_RESULTS = $(FLOW_BUILD)/results/asap7/dpt/b1
@@ -63,4 +63,21 @@ B1_CHECK_VARS = FLOW_VARIANT=b1 LAYOUT_DB=$(abspath $(B1_RESULTS)/6_final.odb) \
 
 own-checks-b1:
 	$(MAKE) --no-print-directory FLOW_VARIANT=b1 synth gds
-	$(MAKE) --no-print-directory $(B1_CHECK_VARS) check-vt-final check-clocks-final scan-sim xcheck equiv
+	$(MAKE) --no-print-directory $(B1_CHECK_VARS) check-vt-final check-clocks-final scan-sim xcheck eco-paths
+
+# Worst setup and hold path through each net of the change, at the slow and the fast corner
+ECO_PATHS_DIR = $(or $(realpath build),$(CURDIR)/build)/checks/b1/eco_paths
+
+.PHONY: eco-paths
+
+eco-paths: $(B1_RESULTS)/6_final.def
+	mkdir -p $(ECO_PATHS_DIR)
+	for corner in SS FF; do \
+		libs="$(VIEW_SLOW_LIBS)"; test $$corner = SS || libs="$(VIEW_FAST_LIBS)"; \
+		TIMING_LEFS="$(VIEW_LEFS)" TIMING_LIBS="$$libs" TIMING_DEF=$(B1_RESULTS)/6_final.def \
+		TIMING_SPEF=$(B1_RESULTS)/6_final.spef TIMING_SDC=$(FUNC_SDC) TIMING_CORNER=$$corner \
+		TIMING_NETS="$$(cut -f8 $(B1_RESULTS)/eco_patch.tsv | grep '^eco_b1_' | sort -u | tr '\n' ' ')" \
+		$(LAYOUT_EXE) -exit -no_splash scripts/eco_paths.tcl > $(ECO_PATHS_DIR)/$$corner.log 2>&1 \
+			|| { tail -20 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
+		grep -h "^eco_paths" $(ECO_PATHS_DIR)/$$corner.log; \
+	done
