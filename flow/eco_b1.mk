@@ -41,6 +41,10 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_1_fill.odb flow/scripts/final_rep
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(ORFS) do-gds
 
+# The layout picture (make FLOW_VARIANT=b1 doc/layout_b1.png) marks the spare cells and the nets that
+# the change added.
+PICTURE := PICTURE_MARK_CELLS="spare_*" PICTURE_MARK_NETS="eco_b1_*" $(PICTURE)
+
 # Revision B1 has revision B's pins, shape for shape.
 VIEW_CHECK_REFERENCE = build/views/b/$(VIEW_TOP).lef
 VIEW_CHECK_NEEDS = views $(VIEW_CHECK_REFERENCE)

@@ -22,6 +22,16 @@ proc draw_picture {} {
   gui::set_display_controls "Instances/Physical/Fill cell" visible false
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  # Optional marks: spare cells in one colour, the nets of a change in another, over the cells alone
+  if {[info exists ::env(PICTURE_MARK_NETS)]} {
+    gui::set_display_controls "Nets/*" visible false
+  }
+  if {[info exists ::env(PICTURE_MARK_CELLS)]} {
+    select -type Inst -name $::env(PICTURE_MARK_CELLS) -highlight 0
+  }
+  if {[info exists ::env(PICTURE_MARK_NETS)]} {
+    select -type Net -name $::env(PICTURE_MARK_NETS) -highlight 1
+  }
   gui::fit
   set height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
   save_image -resolution [expr {$height / $::env(PICTURE_HEIGHT)}] $::env(PICTURE_FILE)
