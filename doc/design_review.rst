@@ -270,3 +270,118 @@ Speed grade dpt_1g2). Each is closed by the grade's own sign-off and checks
        cells, twice the estimate. The released limits keep their setting.
      - the sign-off's size check on the grade
      - closed: 58,533 cells, buffers and ties aside (58,766 in all)
+
+Revision B1
+-----------
+
+Revision B1 adds spare cells to revision B's base and then makes version 2
+of the register map (ID 0x44505402 and CONTROL.LEAF_HOLD) as a metal-only
+change on that base. The section of the plan on revision B1 was reviewed
+once, by a reviewer who had no part in it and worked from the requirements,
+the plan and the project's RTL, specification and run records. Five
+findings were reported, all of high severity, and all five were taken into
+the plan and the specification.
+
+A finding is closed when the runs and checks that cover it pass and its fix
+is in revision B's flow or in revision B1's patches. The status gives what
+the runs of run record "Revision B1" showed. The testbench on both netlists
+and the rest of the sign-off of ``dpt-b1`` are in run record "Release 1.2
+sign-off of revisions A, B and B1 and the speed grade".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 17 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - The draft's bit was LEAF_EN, reset to 1, with 0 stopping the leaf
+       port. Software written for version 1 writes 0 to the reserved bits,
+       and so does the testbench when it writes 0x3 after a stop. Such a
+       write stopped the port, no record left, and no ray ever ended.
+     - high
+     - The bit is LEAF_HOLD, reset 0, and a 1 holds the port. A 0 written
+       to the formerly reserved bit keeps release 1.1's behaviour. The
+       patched testbench that ``dpt-b1`` runs expects the new ID and
+       CONTROL read-back.
+     - ``csr`` and ``leaf_hold`` of the patched testbench. ``leaf_hold``
+       writes CONTROL as version 1 software does and checks that records
+       keep flowing, then sets and clears LEAF_HOLD with a record presented.
+     - closed: all twelve runs pass on the patched RTL (``make
+       function-b1``), and ``leaf_hold`` was seen failing on copies that
+       ignore the hold or drop ``leaf_valid`` under it
+   * - E2
+     - The draft cut the patch out of a synthesis of the changed RTL. That
+       synthesis uses cells that no island holds (AND2, OR2, AO21, OA21),
+       and it matches revision B's sized and repaired netlist nowhere gate
+       for gate, so no patch can be taken from it.
+     - high
+     - The patch is written against revision B's own netlist, as
+       connections to spare NAND2, NOR2, AOI22, OAI22, inverter, buffer and
+       flop cells. Equivalence with a synthesis of the changed RTL proves
+       it. The hold gates the leaf FIFO's empty term, so the ``leaf_ready``
+       input path, revision B's worst setup path at TT and FF, is left as
+       it is.
+     - ``equiv`` and ``rtl`` of ``dpt-b1`` on the final netlist, and the
+       ECO's table of used spares in run record "Revision B1"
+     - open: ``rtl`` passes, and ``equiv`` leaves 1 of 14,451 registers
+       undecided (``u_engine.u_scheduler.loaded_step``, outside the
+       change), which is listed as a miss. The patch uses 13 spares and
+       adds, moves or resizes no cell.
+   * - E3
+     - Spare flops of the scan type break revision B's chain order file,
+       which lists fewer flops than the netlist then holds, or fail the
+       scan check as flops on no chain. A chain through flops with tied
+       clocks cannot shift. A CONTROL bit 2 flop taken from the spares also
+       breaks the rule that every functional flop is scanned.
+     - high
+     - Spare flops are plain ``DFFHQNx1`` cells inserted after the scan
+       flop swap, and the scan checks leave ``spare_*`` out with that
+       reason. Revision B1's specification names the LEAF_HOLD flop as the
+       one functional flop on no chain.
+     - the scan shift check on revision B's new base and on revision B1,
+       and the count of spare flops off the chains
+     - closed: the scan shift check passes on both, 16 chains of up to 903
+       flops, with 94 spare flops off the chains
+   * - E4
+     - The draft's use of the bit was to reset the tester alone while the
+       block kept its rays. The tester had taken an end-of-ray record that
+       it then never retired, so the next ray with that id waited at the
+       intake and held up the ray port, and the hits that the tester held
+       were lost.
+     - high
+     - LEAF_HOLD stops the leaf port at a record boundary and does no more.
+       The tester still answers every record that it took with its hits and
+       retire, and it is still reset with the core.
+     - ``leaf_hold``, in which every id retires and the results match the
+       reference model
+     - closed: ``leaf_hold`` passes on the patched RTL, as for E1
+   * - E5
+     - About 70 islands of 12 cells with scan flops needed 100 to 122 um2,
+       where the 56% ceiling leaves 82 um2 on revision B. The 20 um grid was
+       drawn over the macros too.
+     - high
+     - About 45 islands on a 20 um grid over the free area only, with
+       plain ``DFFHQNx1`` flops, for about 72 um2. The floorplan adds up the
+       spare area from the cell views and stops above 56%.
+     - the starting-utilization check on revision B's new base, seen
+       failing once at a lower ceiling
+     - closed: 47 islands, 62.4 um2 in all, give 55.89% against 56%. At a
+       55% ceiling the floorplan stopped with "starting utilization 55.89%
+       is over the ceiling of 55.00%".
+
+The review also weighed the three risks that the plan named and found none
+of them serious. It judged that the new path from the LEAF_HOLD flop on
+``cfg_clk`` to the leaf FIFO on ``core_clk``, about 160 um of route from the
+south band to mid-height on the east edge, fits well inside a core period
+even with a spare buffer on it. It expected ordinary hold at FF into and
+out of the new flop, and a ``cfg_clk`` skew far from its 30 ps limit with
+one more sink. The routed layout bears this out (run record "Revision B1").
+Setup through the hold into the leaf FIFO has +309.5 ps at SS, and hold
+into the FIFO has +103.4 ps at FF. The worst hold through the change is
++47.1 ps at FF, on the new flop's own feedback, and the ``cfg_clk`` skew is
+3.5 ps over 90 registers.

@@ -329,6 +329,15 @@ The strip is 54 rows, 14.58 um, which the pin comparison of the two routed
 layouts confirms pin by pin (``doc/revision_comparison.rst``, written by
 ``make comparison``).
 
+Revision B's base also holds spare cells, so that a late change can be made
+in metal alone. They are 611 gates and plain flops in 47 islands on a 20 um
+grid, named ``spare_<row>_<column>_<cell>`` (the LAUDATION-DPT
+specification, section Spare cells). Their inputs and the flops' clock pins
+are tied low by each island's tie cell, their outputs are open, and they
+are fixed in place. They drive nothing and are on no scan chain. The
+hand-off netlist and GDS of revision B hold them, so a check at the top
+that lists cells without loads will find them.
+
 Power
 -----
 
@@ -574,6 +583,110 @@ so a parent timed with the model sees up to 3.4 ps less hold slack on that
 port than the block has. Every other port agrees within 0.31 ps (run record
 "Speed grade dpt_1g2").
 
+Revision B1
+-----------
+
+Revision B1 is revision B with a change in metal only, for version 2 of the
+register map. It takes revision B's place in the GPU core as it is. Its
+outline, every signal pin and both supply pins are revision B's, shape for
+shape, and so are its base layers, cells and scan chains. The change wires
+13 of revision B's spare cells into the register unit and the leaf FIFO.
+Port budgets, loads and the rules for the neighbours are those of revision
+B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Version 1 (revisions A and B, ``dpt_1g2``)
+     - Version 2 (revision B1)
+   * - ID at 0x000
+     - 0x44505401
+     - 0x44505402
+   * - CONTROL bit 2 at 0x004
+     - reserved, reads 0
+     - LEAF_HOLD, RW, reset 0 by ``cfg_rst_n``
+   * - CONTROL reset value
+     - 0x00000003
+     - 0x00000003
+
+Software can stop the leaf link at a record boundary with LEAF_HOLD, for
+example while the tester is reconfigured. While the bit is 1 no new record
+is presented on ``leaf_valid``. A record already presented stays until
+``leaf_ready`` takes it, so ``leaf_valid`` still falls only after a
+handshake. The records behind it wait in the leaf FIFO and hold back the
+engine, just as ``leaf_ready`` held low does. The rules of section
+Neighbours still apply during a hold. The tester answers every record that
+it took with its hits and retire, and it is reset with the core and not on
+its own. Software written for version 1 writes 0 to the reserved bits of
+CONTROL, so it leaves LEAF_HOLD at 0 and sees release 1.1's leaf link. A
+register reset clears the bit, and held records then leave again. Revision
+B1's interface, sections ID and CONTROL, and its specification, section
+Leaf output, give the full definition.
+
+The LEAF_HOLD flop is a spare flop, ``spare_0_2_dff_1``, clocked from a leaf
+of the ``cfg_clk`` tree. It is the one functional flop on no scan chain, so
+a scan shift neither loads nor unloads it. The chains are revision B's, flop
+for flop.
+
+Only the masks of M1 to M5 and V1 to V4 are made again. The sign-off
+compares revision B1 with revision B's routed layout and holds the rest
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Layers and items
+     - Revision B1 against revision B
+   * - Base layers, cells, ports, pins and outline
+     - unchanged
+   * - M1 to M5, V1 to V4
+     - changed, new masks
+   * - M6 to M9, V5 to V8, with the supply straps on M9
+     - unchanged
+
+The new wires of the change run on M2 to M5. Timing is revision B's within a
+fraction of a ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Revision B, release 1.1
+     - Revision B, release 1.2
+     - Revision B1
+   * - Setup slack at SS
+     - +26.9 ps
+     - +33.4 ps
+     - +33.4 ps
+   * - Hold slack at FF, functional mode
+     - +6.3 ps
+     - +7.8 ps
+     - +7.8 ps
+   * - ``core_clk`` skew and insertion at SS
+     - 17.9 ps, 278.4 ps
+     - 22.0 ps, 280.1 ps
+     - as revision B
+   * - ``cfg_clk`` registers
+     - 89
+     - 89
+     - 90
+
+Release 1.2's revision B is the base with the spare cells, and its
+``cfg_clk`` skew is 3.5 ps, as in revision B1. The paths that the change
+adds keep large margins. Setup from LEAF_HOLD through the hold into the
+leaf FIFO has +309.5 ps at SS, and hold into the FIFO has +103.4 ps at FF.
+The worst hold through the change is +47.1 ps at FF, on the flop's own
+feedback.
+
+The hand-off views are built and read back as for the other revisions
+(``make views views-check FLOW_VARIANT=b1``). The read-back holds revision
+B1's abstract to revision B's, pin by pin and with both supply pins shape
+for shape. The netlist holds the used spares under their ``spare_*`` names.
+
 Figures from the layout
 -----------------------
 
@@ -600,3 +713,12 @@ Figures from the layout
        "Pins and utilization of revisions A and B"
    * - Timing, IR drop, power, hold buffers and views of the speed grade
      - "Speed grade dpt_1g2"
+   * - Spare cells of revision B, and the used spares, masks and new paths
+       of revision B1
+     - "Revision B1" and the generated page "Spare cells"
+   * - Timing and clocks of revision B with the spare cells and of revision
+       B1
+     - "Release 1.2 sign-off of revisions A, B and B1 and the speed grade"
+   * - Timing and clocks of revision B in release 1.1
+     - "Release 1.1 sign-off of revisions A and B and the speed grade" and
+       "Release 1.0.1 sign-off of revisions A and B"

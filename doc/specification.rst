@@ -1102,8 +1102,9 @@ utilization of revision A carried to the smaller free area.
 
 The RTL, the constraints and the targets are frozen. Revision B starts from
 revision A's synthesized netlist, the same file, and must stay equivalent to
-it. The flow may only resize, buffer and place the cells again. It
-floorplans, places, builds the clock tree and routes the block afresh.
+it. The flow may only resize, buffer and place the cells again, and add the
+spare cells described below. It floorplans, places, builds the clock tree
+and routes the block afresh.
 
 * Macros: the bank row keeps its 12 um builder band under the north edge, so
   it moves down with the edge, from y = 131.232 um to 116.640 um. Revision
@@ -1134,6 +1135,101 @@ table holds the logic (sizes and buffers may differ), the ports and the order
 of the pins along each edge. The page "Pins and utilization of revisions A
 and B" compares the pin positions and the utilization of the two routed
 layouts.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision B is the stepping that goes to tape-out, and a late change to it
+must still be possible once its base layers are made. Its floorplan
+therefore holds spare cells, which such a change can wire in with metal
+alone.
+
+The spares stand in islands on a grid of 20 um pitch, 7 points across and 11
+up, centred in the core. Each island is placed at the nearest legal place
+within 1.08 um of its grid point that is clear of the macro halos, the
+placement blockages and the tap cells. 47 grid points have such a place,
+and the other 30 get no island. An island is one row of 13 cells, west to
+east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Per island
+   * - ``dff_0``, ``dff_1``
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 2, at the two ends
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5_ASAP7_75t_L``
+     - 2
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_L``
+     - 2
+   * - ``inv_0``, ``inv_1``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - ``aoi22``
+     - ``AOI22xp5_ASAP7_75t_L``
+     - 1
+   * - ``oai22``
+     - ``OAI22xp5_ASAP7_75t_L``
+     - 1
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_L``
+     - 1
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1, in the middle
+
+Each kind is the narrowest cell of its function in LVT. An island is
+4.914 um wide and takes 1.327 um2, so the 47 islands hold 611 cells and
+62.4 um2.
+
+A spare is named ``spare_<row>_<column>_<cell>``, with row and column
+counted from the grid's south-west point, for example ``spare_0_2_dff_1``.
+Its inputs, the flops' clock pins included, are tied to the island's
+``tie`` cell through the net ``spare_<row>_<column>_tie_lo``, and its
+outputs are open. A spare flop therefore loads no clock tree, and a change
+that uses one connects its clock to the nearest leaf of the tree. The
+spares are fixed and dont_touch, so that no repair of the flow sizes,
+buffers or moves them.
+
+The spares are inserted with the power grid, after the scan flop swap. Their
+flops stay plain ``DFFHQNx1`` cells on no scan chain, because the chains
+keep revision A's order, and a chain through a flop with a tied clock could
+not shift. The scan checks leave ``spare_*`` out for that reason. The spares
+are the one addition to revision A's netlist, and they drive nothing, so
+the frozen table against revision A lists ``spare_*`` as its one exception.
+
+The spares count in the starting utilization, which must stay at most 56%,
+the die-cost ceiling of revision B. That leaves this room on revision B's
+free area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Value
+   * - Ceiling, 56% of the 18,132.0 um2 of free area
+     - 10,153.9 um2
+   * - Scan netlist
+     - 10,071.6 um2
+   * - Room for spare cells
+     - 82.3 um2
+   * - 47 islands of 1.327 um2
+     - 62.4 um2
+   * - Starting utilization with the spares, 10,134.0 um2 over 18,132.0 um2
+     - 55.89%
+
+The room would take at most 62 islands of this kind. The floorplan adds up
+the spare area from the cells' views and stops when the starting
+utilization is over the ceiling. The page "Spare cells", generated from the
+routed layout, lists each island with its place and the spares in use.
 
 Speed grade dpt_1g2
 -------------------
