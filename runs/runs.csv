@@ -46,3 +46,9 @@ release-1.0.1-b,sign-off,2,76112,11700,64.5,26.9,0,5.8,,0,signoff_release_1_0_1.
 release-1.1-a,sign-off,2,75777,11676,57.9,38.5,0,6.0,,0,signoff_release_1_1.rst
 release-1.1-b,sign-off,2,76112,11700,64.5,26.9,0,5.8,,0,signoff_release_1_1.rst
 release-1.1-1g2,sign-off,2,76992,11885,65.5,30.1,0,10.1,,0,signoff_release_1_1.rst
+b-spares,sign-off,2,77365,11860,65.4,33.4,0,7.8,,0,revision_b1.rst
+b1-eco,sign-off,2,77365,11860,65.4,33.4,0,7.7,,0,revision_b1.rst
+release-1.2-a,sign-off,2,75777,11676,57.9,38.5,0,6.0,,0,signoff_release_1_2.rst
+release-1.2-b,sign-off,2,77365,11860,65.4,33.4,0,7.8,,0,signoff_release_1_2.rst
+release-1.2-b1,sign-off,2,77365,11860,65.4,33.4,0,7.7,,0,signoff_release_1_2.rst
+release-1.2-1g2,sign-off,2,76992,11885,65.5,30.1,0,10.1,,0,signoff_release_1_2.rst

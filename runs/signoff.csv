@@ -29,20 +29,42 @@ dpt-b,bench_loaded_cycles,4626
 dpt-b,bench_loaded_steps,2313
 dpt-b,bench_step_latency,9
 dpt-b,build_cycles_per_triangle,64.6667
-dpt-b,cell_area_um2,11699.8
+dpt-b,cell_area_um2,11859.8
 dpt-b,core_area_um2,29295.3
 dpt-b,die_area_um2,30824.7
 dpt-b,excepted_endpoints,24
 dpt-b,exceptions,8
-dpt-b,hold_slack_ns,0.00576
+dpt-b,hold_slack_ns,0.007756
 dpt-b,max_delays_ns,4.4715
 dpt-b,node_step_rate,1
 dpt-b,period_ns,0.943
-dpt-b,power_mw,91.5525
-dpt-b,setup_slack_ns,0.02692
+dpt-b,power_mw,91.7023
+dpt-b,setup_slack_ns,0.033441
 dpt-b,synth_cells,58622
 dpt-b,timed_endpoints,60408
-dpt-b,wire_length_um,536572
+dpt-b,wire_length_um,535907
+dpt-b1,bench_build_cycles,582
+dpt-b1,bench_build_triangles,9
+dpt-b1,bench_clip_lanes,2
+dpt-b1,bench_cycles,5230
+dpt-b1,bench_loaded_cycles,4626
+dpt-b1,bench_loaded_steps,2313
+dpt-b1,bench_step_latency,9
+dpt-b1,build_cycles_per_triangle,64.6667
+dpt-b1,cell_area_um2,11859.8
+dpt-b1,core_area_um2,29295.3
+dpt-b1,die_area_um2,30824.7
+dpt-b1,excepted_endpoints,24
+dpt-b1,exceptions,8
+dpt-b1,hold_slack_ns,0.007731
+dpt-b1,max_delays_ns,4.4715
+dpt-b1,node_step_rate,1
+dpt-b1,period_ns,0.943
+dpt-b1,power_mw,91.7043
+dpt-b1,setup_slack_ns,0.033441
+dpt-b1,synth_cells,58667
+dpt-b1,timed_endpoints,60410
+dpt-b1,wire_length_um,536420
 dpt_1g2,bench_build_cycles,582
 dpt_1g2,bench_build_triangles,9
 dpt_1g2,bench_clip_lanes,2
