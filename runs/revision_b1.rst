@@ -276,8 +276,8 @@ Equivalence
 -----------
 
 The sign-off's ``rtl`` check proves the final netlist against the patched
-RTL (7 of 7 items; 381 of 44,999 compare points rest on 20,000 random cycles,
-as for revision B). Its ``equiv`` check, against a synthesis of the patched
+RTL (7 of 7 items; 14,072 of 14,451 registers' next states proved, the other
+379 resting on 20,000 random cycles, as 379 do for revision B). Its ``equiv`` check, against a synthesis of the patched
 RTL, leaves one register undecided:
 
 .. code-block:: text
