@@ -36,6 +36,26 @@ define equiv_run
 		-e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 		-e "s|@THREADS@|$(EQUIV_THREADS)|" \
 		tools/equiv_job.yaml > $(EQUIV_BUILD)/job.yaml
-	cd $(EQUIV_BUILD) && $(EQUIV_CHECK_RUN) > check.log 2>&1; status=$$?; \
-		grep -h "Verdict" check.log || tail -5 check.log; exit $$status
+	@cd $(EQUIV_BUILD) && $(EQUIV_CHECK_RUN) > check.log 2>&1; status=$$?; \
+		grep -h "Verdict" check.log || tail -5 check.log; \
+		case $$status in 0) echo "EQUIV PASS: equal";; 1) echo "EQUIV FAIL: not equal";; \
+			*) echo "EQUIV FAIL: undecided or not run (exit $$status)";; esac; exit $$status
+endef
+
+# Next-state logic of EQUIV_CONE_REGISTERS alone, written from two netlists as combinational modules whose
+# inputs are named by register, so that eqcheck compares them with no registers to pair. It takes a
+# register that the whole design's proof leaves open.
+define equiv_cone_run
+	rm -rf $(EQUIV_CONE_BUILD)
+	mkdir -p $(EQUIV_CONE_BUILD)/in
+	$(PYTHON) scripts/netlist_cone.py $(EQUIV_CONE_GOLDEN) $(addprefix --register ,$(EQUIV_CONE_REGISTERS)) \
+		-o $(EQUIV_CONE_BUILD)/in/golden.v
+	$(PYTHON) scripts/netlist_cone.py $(EQUIV_CONE_CANDIDATE) $(addprefix --register ,$(EQUIV_CONE_REGISTERS)) \
+		-o $(EQUIV_CONE_BUILD)/in/candidate.v
+	cd $(EQUIV_CONE_BUILD) && eqcheck in/golden.v in/candidate.v --top cone --mode strict \
+		$(addprefix --lib ,$(EQUIV_LIBERTY)) --threads $(EQUIV_THREADS) --wall $(EQUIV_CONE_BUDGET_S) \
+		--report report.json --log eqcheck.log > check.log 2>&1; status=$$?; \
+		grep -h -A3 -E "^(EQUIVALENT|NOT-EQUIVALENT|INCONCLUSIVE|REJECTED)" check.log || tail -5 check.log; \
+		case $$status in 0) echo "EQUIV PASS: equal";; 1) echo "EQUIV FAIL: not equal";; \
+			*) echo "EQUIV FAIL: undecided or not run (exit $$status)";; esac; exit $$status
 endef

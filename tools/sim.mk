@@ -8,6 +8,7 @@ sim_run = poppy sim -f $(1) --top $(2) --seed $(SIM_SEED) $(3)
 sim_parameter = -G$(1)=$(2)
 sim_define = -D$(1)
 sim_include = -I$(1)
+sim_threads = --threads $(1)
 
 # Registers of every instance of MODULE start from values that SEED draws, in two states:
 # $(call sim_random_start,SEED,MODULE)
