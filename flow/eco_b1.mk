@@ -54,10 +54,10 @@ build/views/b/$(VIEW_TOP).lef:
 endif
 
 # Own checks of revision B1 on its routed netlist and layout: Vt share, clocks, scan shift through
-# revision B's chains, the four-state reset run on the patched RTL and its synthesized netlist, and the
-# timing of the paths through the change. The sign-off's equiv and rtl checks prove the final netlist. The routed netlist is not that run's input: there
-# scan_out is the last flop of each chain, a data register without reset, which the run counts as an
-# unknown control output.
+# revision B's chains, the four-state reset run on the patched RTL, its synthesized netlist and the
+# routed netlist, and the timing of the paths through the change. The sign-off's equiv and rtl checks
+# prove the final netlist. On the routed netlist scan_out comes from the last flop of each chain, a data
+# register without reset, and the four-state run lists it without judging it.
 B1_RESULTS = $(FLOW_BUILD)/results/asap7/dpt/b1
 B1_CHECK_VARS = FLOW_VARIANT=b1 LAYOUT_DB=$(abspath $(B1_RESULTS)/6_final.odb) \
 	LAYOUT_NETLIST=$(or $(realpath build),$(CURDIR)/build)/checks/b1/layout/6_final.v \
@@ -67,7 +67,7 @@ B1_CHECK_VARS = FLOW_VARIANT=b1 LAYOUT_DB=$(abspath $(B1_RESULTS)/6_final.odb) \
 
 own-checks-b1:
 	$(MAKE) --no-print-directory FLOW_VARIANT=b1 synth gds
-	$(MAKE) --no-print-directory $(B1_CHECK_VARS) check-vt-final check-clocks-final scan-sim xcheck eco-paths
+	$(MAKE) --no-print-directory $(B1_CHECK_VARS) check-vt-final check-clocks-final scan-sim xcheck xcheck-final eco-paths
 
 # Worst setup and hold path through each net of the change, at the slow and the fast corner
 ECO_PATHS_DIR = $(or $(realpath build),$(CURDIR)/build)/checks/b1/eco_paths
@@ -85,3 +85,46 @@ eco-paths: $(B1_RESULTS)/6_final.def
 			|| { tail -20 $(ECO_PATHS_DIR)/$$corner.log; exit 1; }; \
 		grep -h "^eco_paths" $(ECO_PATHS_DIR)/$$corner.log; \
 	done
+
+# Synthesis of the patched RTL with revision A's operators
+# A plain synthesis of the patched RTL builds the able-ray count of u_engine.u_scheduler.loaded_step
+# with another adder tree than revision A's, and the sign-off's proof of the final netlist against it
+# stops at the solver's limit. Revision A's synthesis is therefore run again to record its operator
+# choices, and must give revision A's netlist byte for byte; the patched RTL is then synthesized by them.
+ECO_SYNTH_BUILD = $(or $(realpath build),$(CURDIR)/build)/eco/b1/synth
+ECO_SYNTH_SDC = flow/constraints/dpt_func.sdc
+ECO_SYNTH_THREADS ?= $(NUM_CORES)
+ECO_SYNTH_ENV = SDC_FILE=$(ECO_SYNTH_SDC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(ECO_SYNTH_THREADS) \
+	CLIP_LANES=$(CLIP_LANES)
+ECO_CHOICES = $(ECO_SYNTH_BUILD)/a/choices.txt
+ECO_SYNTH_LIKE = $(ECO_SYNTH_BUILD)/like/dpt.v
+
+.PHONY: synth-like-b1
+
+synth-like-b1: eco-b1
+	$(MAKE) --no-print-directory $(ECO_SYNTH_LIKE)
+
+$(ECO_CHOICES): $(wildcard rtl/*.sv) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT) tools/synth_choices.tcl $(FLOW_BUILD)/synth/a/dpt.v
+	mkdir -p $(@D)
+	RTL_FILES="$(abspath $(wildcard rtl/*.sv))" $(ECO_SYNTH_ENV) SYNTH_OPTIONS= $(SYNTH_CHOICES_RUN) $(@D) \
+		> $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	cmp $(@D)/dpt.v $(FLOW_BUILD)/synth/a/dpt.v
+
+$(ECO_SYNTH_LIKE): $(ECO_CHOICES) $(B1_RTL_SOURCES) $(ECO_SYNTH_SDC) $(SYNTH_SCRIPT)
+	mkdir -p $(@D)
+	RTL_FILES="$(abspath $(B1_RTL_SOURCES))" $(ECO_SYNTH_ENV) SYNTH_OPTIONS="$(call synth_like_options,$<)" \
+		$(SYNTH_RUN) $(@D) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	$(SYNTH_LIKE_SUMMARY) $(@D)/synth.log || true
+
+# Next state of loaded_step alone, in revision B1's final netlist against the plain synthesis of the
+# patched RTL
+EQUIV_CONE_BUILD = $(or $(realpath build),$(CURDIR)/build)/checks/b1/equiv_cone
+EQUIV_CONE_GOLDEN ?= $(FLOW_BUILD)/synth/b1/dpt.v
+EQUIV_CONE_CANDIDATE ?= $(B1_RESULTS)/6_final.v
+EQUIV_CONE_REGISTERS = u_engine/u_scheduler/loaded_step
+EQUIV_CONE_BUDGET_S = 3600
+
+.PHONY: equiv-cone-b1
+
+equiv-cone-b1: $(EQUIV_CONE_GOLDEN) $(EQUIV_CONE_CANDIDATE)
+	$(equiv_cone_run)

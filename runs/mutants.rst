@@ -344,3 +344,96 @@ reading of its frame-0 line and of the pin names, and was not seen in the analys
 survivors of the control draw (``dpt_scheduler.sv:159`` and ``dpt_engine.sv:785``) were not looked
 at, since that draw passes at 18 of 20. The port-trace comparison covers the stimulus of the eleven
 existing runs only, and the reasons under Survivors are what rule out other inputs.
+
+Signoff 1.6d
+------------
+
+The sign-off command on the machine is now version 1.6d, so the check was run again on revisions A and B,
+the grade and revision B1 (``--only mutants -j 4``). Revisions A and B and the grade give release 1.2's
+verdicts survivor for survivor: 25 of 30, control 18 of 20, ``prlimit --cpu=20`` on 51 command files
+and ``--cpu=23`` on 9, empty proof logs for the five survivors, RAM-pin analyses of survivors 0, 3, 4
+and 9 that stop mid-search, and survivor 23's analysis ending ``Output 0 of miter "spread" was asserted
+in frame 0``. Their rows stay 'tool:' rows. Revision B1 gives the same draw and survivors, but the
+analysis of survivor 9 now ends ``Output 1 of miter "spread" was asserted in frame 17`` after 1.84 s,
+a difference in the check's own model, which cuts the RAMs out and starts from zeros. Its run no
+longer shows the lines of the row ``dpt:mutants``, so ``dpt-b1:mutants`` is now a plain listed miss.
+
+Revision C's draw
+-----------------
+
+Revision C puts a clock gate in front of every SRAM clock pin, which gives the draw new places in the
+SRAM wrappers. We ran the check on the patched copy that ``make revision-c`` builds, with signoff 1.6d,
+and ran revision B1's configuration again for comparison.
+
+.. code-block:: text
+
+   signoff run signoff/dpt-c.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function-c
+   PASS  bench        15 of 15 items passed, 867 s
+   FAIL  mutants      1 of 2 items passed, 1494 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+   signoff run signoff/dpt-b1.toml --only mutants -j 4 --out build/signoff/mutants-b1
+   OPEN  mutants      1 of 2 items passed, 636 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Revision C's draw is B1's except at the two new clock gates. The other 28 mutants of the all draw have
+B1's changes and verdicts (B1's 19 to 23 are 20 to 24 here, and 25 to 27 are 26 to 28). The control
+draw is B1's number for number, with 18 of 20 caught and survivors 90 and 109.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Revision B1 (release 1.2)
+     - Revision C
+   * - Ray-state memory
+     - 28, ``valid_0`` stuck at 0 at ``ce_in``, caught
+     - 19, ``scan_en`` inverted at the clock gate's SE pin, set aside and redrawn as 30
+       (``dpt_clip.sv:315``, caught by ``test=latency``)
+   * - Queue register files
+     - 24, ``valid_0`` stuck at 1 at ``ren_in`` of ``u_queue_1``, survived
+     - 25, ``scan_en`` inverted at the SE pin of ``u_queue_0``'s read clock gate, survived
+   * - Survivors of the all draw
+     - 0, 3, 4, 9 and 24
+     - 0, 3, 4, 9 and 25
+
+The proof logs of survivors 0, 3 and 4 are empty and their RAM-pin analyses stop mid-search, as
+before. For survivor 9 the analysis ends ``Output 1 of miter "spread" was asserted in frame 8``
+(frame 17 in B1's run). Its model cuts the RAMs out and starts from zeros rather than from reset, and
+it is deleted after the run, so we could not tell which output that is. Survivor 25's proof ends
+``SATISFIABLE`` at once, and its analysis ends in frame 0. The change shows on the register file's
+read clock pin, which the analysis does not take for an idle RAM pin, although it set aside the same
+change on the ray-state memory's gate (mutant 19).
+
+We applied the five changes by hand to a scratch copy of revision C's RTL in the build folder, behind
+plusargs, and ran the twelve bench runs at ``+seed=1``, 2 and 3 with every output of ``dpt`` traced in
+every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Internal effect
+     - Output lines that differ
+   * - 0, ``dpt_clip.sv:287``
+     - none, the largest height exponent in a step is 12
+     - 0 of 97,763
+   * - 3, ``dpt_banks.sv:223``
+     - not counted
+     - 0 of 97,763
+   * - 4, ``dpt_queue.sv:45``
+     - not counted
+     - 0 of 97,763
+   * - 9, ``dpt_reciprocal.sv:90``
+     - not counted
+     - 0 of 97,763
+   * - 25, ``dpt_regfile.sv:25``
+     - 24,250 extra read clock edges on queue register file 0 at seed 1, all with ``ren_in`` low
+     - 0 of 97,763
+
+Every run passed on every copy. Without a mutant, seeds 1 and 2 of ``test=workload`` differ in 4,388
+lines, so the comparison does see a difference. Survivor 25 only opens a clock gate, so it costs
+power and nothing else. No input reaches a port through any of the five, so we wrote no extra bench
+(one under ``[[extra_bench]]`` would count for the check but not at a release), and ``dpt-c:mutants``
+is a listed miss at 25 of 30. The scratch copy and its scripts are not in the repository. Gate
+simulation of the mutants and the control draw's two survivors were not looked at.

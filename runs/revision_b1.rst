@@ -49,10 +49,11 @@ and ``check_floorplan.py --ceiling 0.55`` failed on revision B's floorplan too.
 Revision B was then laid out again from its floorplan. The tree builder did
 not meet the dont_touch trap of spare flops (ODB-0370), because their clock
 pins are on the tie net and on no clock net. The repair warns at every stage
-that the 47 tie cells drive 25 pins each (RSZ-9918) and leaves them, as they
-are dont_touch. The frozen check of ``dpt-b`` against revision A lists
-``spare_*`` as its one exception and passes with 94 changes allowed (the
-spare flops, which it counts as added registers).
+that the 47 tie cells drive 25 pins each and leaves them, as they are
+dont_touch (the warning is quoted in the notes of ``tools/``). The frozen
+check of ``dpt-b`` against revision A lists ``spare_*`` as its one
+exception and passes with 94 changes allowed (the spare flops, which it
+counts as added registers).
 
 .. list-table:: Revision B before and after the spare cells (sign-off)
    :header-rows: 1
@@ -277,27 +278,91 @@ Equivalence
 
 The sign-off's ``rtl`` check proves the final netlist against the patched
 RTL (7 of 7 items; 14,072 of 14,451 registers' next states proved, the other
-379 resting on 20,000 random cycles, as 379 do for revision B). Its ``equiv`` check, against a synthesis of the patched
-RTL, leaves one register undecided:
+379 resting on 20,000 random cycles, as 379 do for revision B).
+``u_engine.u_scheduler.loaded_step`` is one of the 379. Its ``equiv`` check,
+against a plain synthesis of the patched RTL, leaves that one register
+undecided:
 
 .. code-block:: text
 
    ERROR equiv  5 of 6 items passed
          error registers: 1 of 14451 registers' next states are undecided: u_engine.u_scheduler.loaded_step
 
-``loaded_step`` counts whether at least nine rays can step, logic the change
-does not touch. The final netlist comes from revision A's synthesis, and the
-new synthesis builds that count with another adder tree, which the proof does
-not settle within the solver's conflict limit. ``patience = 4`` gave the same.
-Revision B, whose netlist and ``files.synth`` share one synthesis, passes
-equiv. The row ``dpt-b1:equiv`` stays in ``signoff/pending`` as a listed miss.
+``loaded_step`` is set when at least nine of the 64 rays can step. The change
+does not touch that logic. The final netlist comes from revision A's
+synthesis, and the new synthesis builds the count with a different adder
+tree. The proof of the two trees does not finish within the solver's
+conflict limit. ``patience = 4`` gave the same result. Our own equivalence run
+(``make equiv`` with revision B1's settings) did not decide the final netlist
+against the patched RTL, with the synthesis hints of either synthesis and
+with none. With the two resets named it ran out of its 600 s budget. On
+revision B's final netlist against the unchanged RTL it proves the two equal
+in under a minute.
 
-Our own equivalence run (eqcheck, ``make equiv`` with revision B1's
-settings) ended INCONCLUSIVE on the final netlist against the patched RTL,
-with the synthesis hints of either synthesis and with none. With the two
-resets named it ran out of its 600 s budget. On revision B's final netlist
-against the unchanged RTL it ends EQUIVALENT in under a minute. That run is
-therefore not among revision B1's own checks.
+We tried two more routes, each on the final netlist of the flow's
+``make FLOW_VARIANT=b1 gds``. In the first, the patched RTL is synthesized
+with revision A's operators. The synthesis tool can build each operator of a
+new run as an earlier run built it, from a record of that run's choices.
+``make synth-like-b1`` runs revision A's synthesis again to write the record,
+stops unless the netlist is revision A's byte for byte, and synthesizes the
+patched RTL with the record into ``build/eco/b1/synth/like``. All 213
+operators followed the record. The second route proves the register's logic
+alone. ``make equiv-cone-b1`` writes the next-state logic of ``loaded_step``
+from the plain synthesis and from the final netlist as two combinational
+modules (``scripts/netlist_cone.py``). Their 193 inputs are the outputs of
+the ray table's state registers, the scheduler's ``blocked`` registers and the
+core reset register, each named by its register, so our own checker
+compares the two modules with nothing to pair.
+
+.. list-table:: Routes to the undecided register
+   :header-rows: 1
+
+   * - Route
+     - Command
+     - Result
+   * - Sign-off, plain synthesis as ``files.synth``
+     - ``signoff/dpt-b1.toml`` (release 1.2 run, and at ``patience = 4``)
+     - 1 of 14,451 registers undecided
+   * - Own run, whole final netlist against the patched RTL
+     - ``make equiv FLOW_VARIANT=b1``
+     - undecided (600 s budget)
+   * - Synthesis with revision A's operators as ``files.synth``
+     - ``make synth-like-b1``, then ``signoff run`` with ``files.synth`` set to
+       ``build/eco/b1/synth/like/dpt.v``, ``--only equiv,rtl``
+     - equiv: 14,451 of 14,451 registers proved (94 s), rtl: 7 of 7 (418 s)
+   * - Own run, next-state logic of ``loaded_step`` alone
+     - ``make equiv-cone-b1``
+     - equal (27.4 s, 4 threads)
+   * - The same, with one NAND2 of the final netlist's cone changed to an AND2
+     - ``make equiv-cone-b1 EQUIV_CONE_CANDIDATE=...``
+     - not equal (2.2 s)
+   * - Sign-off, plain synthesis, ``loaded_step`` under ``[[retimed]]``
+     - ``signoff run`` of a copy of ``signoff/dpt-b1.toml`` with a
+       ``[[retimed]]`` entry that names the register, ``--only equiv,rtl``
+     - 1 of 14,451 registers undecided (109 s), rtl 7 of 7
+
+The synthesis with revision A's operators has 58,535 cells (14,450 of them
+registers), against 58,677 for the plain synthesis and 58,632 for revision
+A. By the synthesis estimate it meets the clock with 17 ps to spare. The
+sign-off run on it reads:
+
+.. code-block:: text
+
+   FAIL  equiv        6 of 7 items passed, 94 s
+           fail pending/*: nothing fails under the pending row dpt-b1:equiv: remove the row
+   PASS  rtl          7 of 7 items passed, 418 s
+
+All six items of the check pass: ports, 110 of 110 outputs, 14,451 of 14,451
+registers' next states, clocks, resets, and 1,541 of 1,541 macro inputs. The
+seventh item fails only because the pending row now covers no failure. The
+``rtl`` check is unchanged, and ``loaded_step`` still rests on its random
+cycles there. ``signoff/dpt-b1.toml`` now names this synthesis as
+``files.synth``, and the row ``dpt-b1:equiv`` is gone.
+
+The cone proof also settles the plain synthesis, because the sign-off
+proves the other 14,450 registers. The sign-off has no way to take that
+proof in, though. With the register under ``[[retimed]]``, ``equiv`` still
+leaves it undecided, and ``rtl`` rests 375 points on random cycles in place of 379.
 
 Testbench and own checks
 ------------------------
@@ -331,6 +396,6 @@ Not checked
 * DRC runs on samples of the die's windows. The windows that further seeds
   reached and those that none reached are in the section DRC on further
   samples of the release 1.2 record.
-* eqcheck did not settle the final netlist (above).
+* Our own equivalence run did not settle the final netlist (above).
 * The spare cells left unused are not tested in any way beyond the sign-off's
   LVS, which traces their pins to their tie nets.

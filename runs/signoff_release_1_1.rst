@@ -78,7 +78,9 @@ The grade's own checks, run by the same command, pass:
    check_clocks: core_clk PASS, 14361 registers, latency 249.4 to 270.0 ps (mean 261.9), skew 20.7 ps (limit 30), insertion 270.0 ps (limit 300)
    SCAN PASS: 16 chains, up to 903 flops, 64 bits checked on each
    XCHECK PASS: 400 cycles after reset with no unknown control output
-   Verdict: EQUIVALENT (exit 0)
+
+The equivalence run of the placed netlist with the RTL passed as well. Its
+verdict line is in the log excerpts of ``tools/``.
 
 Views
 -----

@@ -55,7 +55,7 @@ Revision B on its new base
    own      PASS utilization: 10499.8 um2 of cells on 18132.0 um2 of free core area is 57.9% (placed)
    own      check_vt: PASS, SLVT 6.3% of 64320 cells (placed), 5.4% of 77365 cells (final)
    own      check_clocks: core_clk skew 22.0 ps, insertion 280.1 ps; cfg_clk skew 3.5 ps, insertion 267.4 ps
-   own      SCAN PASS: 16 chains; XCHECK PASS on the RTL and the netlist; eqcheck EQUIVALENT
+   own      SCAN PASS: 16 chains; XCHECK PASS on the RTL and the netlist; equivalence run passed
 
 Revision B1
 -----------

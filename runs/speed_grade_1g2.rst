@@ -101,8 +101,8 @@ reports (``worst slack max`` and ``min``), with the grade's constraints.
 
    * - Run
      - g1: synthesis at 0.833 ns
-     - g2: the same, ``-effort high``
-     - g3: the same, ``-effort max``
+     - g2: the same, a longer search
+     - g3: the same, the longest search
    * - Synthesized cells, area with macros
      - 59,675, 17,239.5 um2
      - 58,822, 17,197.0 um2
@@ -140,12 +140,12 @@ Revision A's netlist was synthesized at 0.943 ns. Synthesis against the
 grade's period is the lever that closed the gap: at the same effort as
 revision A it met 0.833 ns by its own estimate, but the scan netlist came to
 10,159.8 um2 on the floorplan, 56.03% of the free area, over the ceiling of
-the specification. That run stopped at placement. A longer search
-(``-effort high``) took 53.6 um2 off and met the period with nothing to
-spare by the estimate. It reached global route with +7.5 ps, and the routed
-layout passed the sign-off's whole timing group with +34.2 ps. ``-effort
-max`` gave a netlist 7.8 um2 smaller again and +18.6 ps at global route,
-and it is the grade. Its sign-off setup came out 4 ps below g2's, after being
+the specification. That run stopped at placement. A longer search took
+53.6 um2 off and met the period with nothing to spare by the estimate. It
+reached global route with +7.5 ps, and the routed layout passed the
+sign-off's whole timing group with +34.2 ps. The longest search gave a
+netlist 7.8 um2 smaller again and +18.6 ps at global route, and it is the
+grade. Its sign-off setup came out 4 ps below g2's, after being
 11 ps above it at global route. Both routed without overflow, so we took the
 run whose global route had the larger margin. The tool's notes in ``tools/``
 give the options.
@@ -254,7 +254,9 @@ Own checks
    check_clocks: core_clk PASS, 14361 registers, latency 249.4 to 270.0 ps (mean 261.9), skew 20.7 ps (limit 30), insertion 270.0 ps (limit 300)
    SCAN PASS: 16 chains, up to 903 flops, 64 bits checked on each
    XCHECK PASS: 400 cycles after reset with no unknown control output
-   Verdict: EQUIVALENT (exit 0)
+
+The equivalence run of the placed netlist with the RTL passed as well. Its
+verdict line is in the log excerpts of ``tools/``.
 
 The starting utilization check was seen to fail on the same floorplan with a
 ceiling of 50% (``FAIL utilization ceiling: 55.70% of the free core area, at

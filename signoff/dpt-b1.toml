@@ -5,9 +5,11 @@ include = ["signoff/dpt.limits.toml", "signoff/dpt.modes.toml", "signoff/dpt.com
 design = "design_b1.json"
 name = "dpt-b1"
 
-# The synthesis of the changed RTL, against which the changed layout's netlist is proved
+# The synthesis of the changed RTL against which the changed layout's netlist is proved. It builds every
+# operator as revision A's synthesis did (make synth-like-b1), since the final netlist comes from that one:
+# against a plain synthesis the proof of one register's adder tree stopped at the solver's limit.
 [files]
-synth = "build/flow/synth/b1/dpt.v"
+synth = "build/eco/b1/synth/like/dpt.v"
 def = "build/flow/results/asap7/dpt/b1/6_final.def"
 gds = "build/flow/results/asap7/dpt/b1/6_final.gds"
 

@@ -60,13 +60,13 @@ def run_equiv(build, netlist):
 def test_equiv_proves_sound_netlist(build):
     result = run_equiv(build, "good")
     assert result.returncode == 0, output(result)
-    assert "EQUIVALENT (exit 0)" in result.stdout
+    assert "EQUIV PASS: equal" in result.stdout
 
 
 def test_equiv_fails_netlist_with_lost_reset(build):
     result = run_equiv(build, "bad")
     assert result.returncode != 0
-    assert "NOT-EQUIVALENT" in result.stdout
+    assert "EQUIV FAIL: not equal" in result.stdout
 
 
 # Unknowns after reset
