@@ -10,11 +10,13 @@ SIGNOFF_OUT = build/signoff
 SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci test model-test cases function function-1g2 early early-1g2 signoff signoff-a signoff-b signoff-1g2 signoff-record \
-	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a signoff-b1 signoff-record-b1
+	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a signoff-b1 signoff-record-b1 \
+	signoff-c signoff-record-c own-checks-c early-c function-c
 
 all: place
 
 include eco.mk
+include revision_c.mk
 include flow/Makefile.inc
 include checks.mk
 
@@ -44,9 +46,14 @@ early-1g2:
 	$(MAKE) --no-print-directory FLOW_VARIANT=1g2 place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1G2) --early $(GRADE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-1g2
 
+# Revision C's constraints and taps on its placed design
+early-c:
+	$(MAKE) --no-print-directory FLOW_VARIANT=c place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_C) --early build/flow/results/asap7/dpt/c/3_place.def --out $(SIGNOFF_OUT)/early-c
+
 # The project's own checks on the layout
 own-checks: check-floorplan $(if $(START_UTILIZATION_CEILING),check-start-utilization) check-vt check-vt-final \
-	check-clocks-final scan-sim xcheck equiv
+	check-clocks-final scan-sim xcheck xcheck-final equiv
 
 # Whole sign-off of revisions A, B and B1 and the speed grade, one after the other; each builds its
 # layout to GDS and runs the project's own checks first. Revision B needs revision A's routed layout, and
@@ -58,6 +65,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory signoff-b1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
+	$(MAKE) --no-print-directory signoff-c || status=1; \
 	exit $$status
 
 signoff-a:
@@ -74,6 +82,7 @@ signoff-b1:
 	$(MAKE) --no-print-directory FLOW_VARIANT=b gds
 	$(MAKE) --no-print-directory FLOW_VARIANT=b1 synth gds
 	$(MAKE) --no-print-directory own-checks-b1
+	$(MAKE) --no-print-directory synth-like-b1
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-b1
 
 signoff-1g2:
@@ -97,6 +106,27 @@ signoff-record-b1:
 signoff-record-1g2:
 	$(MAKE) --no-print-directory signoff-1g2 SIGNOFF_FLAGS=--record
 
+signoff-record-c:
+	$(MAKE) --no-print-directory signoff-c SIGNOFF_FLAGS=--record
+
+# Revision C: its own synthesis and layout on revision B's outline, compared with revision B's routed
+# layout by its [frozen] table
+signoff-c:
+	$(MAKE) --no-print-directory eco-b1
+	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=b gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=c gds
+	status=0; \
+	$(MAKE) --no-print-directory own-checks-c || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_C) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-c || status=1; \
+	$(MAKE) --no-print-directory clock-gated-share || status=1; \
+	exit $$status
+
+# Own checks of revision C: those of revision B, and the hold buffers against the target
+own-checks-c:
+	$(MAKE) --no-print-directory FLOW_VARIANT=c own-checks check-clocks-final-fast hold-buffers \
+		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
+
 # Layout groups of the sign-off on revision B, while working on it
 PARTIAL_B_GROUPS = lock,placement,macros,grid,routing,timing,clocks,equiv
 
@@ -116,7 +146,8 @@ comparison:
 		-o doc/revision_comparison.rst
 
 # Everything that CI runs on a landing
-ci: model-test xcheck bench-random function function-1g2 function-b1 check-floorplan check-vt scan-sim equiv early early-1g2
+ci: model-test xcheck bench-random function function-1g2 function-b1 function-c check-floorplan check-vt scan-sim equiv \
+	early early-1g2 early-c
 
 clean:
 	rm -rf build/flow build/signoff

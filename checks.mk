@@ -11,7 +11,7 @@ RTL_SOURCES ?= $(wildcard rtl/*.sv)
 # Equivalence runs must not see the build link, so the folder is taken by its real path.
 CHECKS_BUILD ?= $(or $(realpath build),$(CURDIR)/build)/checks
 
-.PHONY: equiv xcheck xcheck-rtl xcheck-netlist check-vt check-vt-final check-clocks check-clocks-final scan-sim check-selftest \
+.PHONY: equiv xcheck xcheck-rtl xcheck-netlist xcheck-final check-vt check-vt-final check-clocks check-clocks-final check-clocks-final-fast scan-sim check-selftest \
 	bench-random bench-random-files
 
 # Slow corner libraries and layout views
@@ -72,6 +72,7 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_RTL)
 XCHECK_BUILD = $(CHECKS_BUILD)/xcheck
 XCHECK_SOURCES = $(wildcard rtl/macros/*.sv) $(wildcard tb/cells/*.sv) $(RTL_SOURCES)
 XCHECK_NETLIST = $(NETLIST)
+XCHECK_THREADS = 4
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -87,6 +88,23 @@ xcheck-netlist: $(XCHECK_NETLIST) $(CELL_MODELS)
 		tb/xcheck_tb.sv > $(XCHECK_BUILD)/netlist.f
 	$(call sim_run,$(XCHECK_BUILD)/netlist.f,xcheck_tb,$(SIM_NETLIST_OPTIONS) $(call sim_define,NETLIST)) \
 		> $(XCHECK_BUILD)/netlist.log 2>&1; $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/netlist.log)
+
+# The same on the routed netlist that the views hand off, with a bench of its own that judges the ten
+# ready, valid and phase outputs of the interface's resets at the ports and lists every unknown sample in
+# a file beside the log. It samples scan_out but never judges it: a test output whose value in functional
+# mode is the last flop of a chain, which scan-sim shifts. The macro models come from the configuration's
+# own copy of the RTL (revision B1's or C's), since every configuration has the same ports.
+xcheck_options = $(call sim_threads,$(XCHECK_THREADS)) +unknowns=$(XCHECK_BUILD)/$(1)_unknowns.tsv
+XCHECK_FINAL_NETLIST = $(FLOW_RESULTS)/6_final.v
+XCHECK_FINAL_RTL = $(patsubst %/,%,$(dir $(firstword $(RTL_SOURCES))))
+XCHECK_FINAL_MODELS = $(patsubst rtl/%,$(XCHECK_FINAL_RTL)/%,$(wildcard rtl/macros/*.sv))
+
+xcheck-final: $(XCHECK_FINAL_NETLIST) $(CELL_MODELS) $(RTL_SOURCES)
+	mkdir -p $(XCHECK_BUILD)
+	printf '%s\n' $(CELL_MODELS) $(wildcard tb/cells/*.sv) $(XCHECK_FINAL_MODELS) $(XCHECK_FINAL_NETLIST) \
+		tb/xcheck_final_tb.sv > $(XCHECK_BUILD)/final.f
+	$(call sim_run,$(XCHECK_BUILD)/final.f,xcheck_final_tb,$(SIM_NETLIST_OPTIONS) $(call sim_define,NETLIST) \
+		$(call xcheck_options,final)) > $(XCHECK_BUILD)/final.log 2>&1; $(call sim_verdict,XCHECK,$(XCHECK_BUILD)/final.log)
 
 # Testbench from random register contents
 # Every register of the design starts from two-state values that a seed draws, so a check that trusts
@@ -142,7 +160,14 @@ MAX_INSERTION_PS = 300
 check-clocks-final: CLOCK_DEF = $(FLOW_RESULTS)/6_final.def
 check-clocks-final: CLOCK_SPEF = $(FLOW_RESULTS)/6_final.spef
 
-check-clocks check-clocks-final:
+# The same at the fast corner, for the SRAM clocks' lead on the registers there
+CHECK_FAST_LIBS = $(subst _SS_,_FF_,$(CHECK_SLOW_LIBS))
+check-clocks-final-fast: CLOCK_DEF = $(FLOW_RESULTS)/6_final.def
+check-clocks-final-fast: CLOCK_SPEF = $(FLOW_RESULTS)/6_final.spef
+check-clocks-final-fast: CLOCK_LIBS = $(CHECK_FAST_LIBS)
+check-clocks-final-fast: CLOCK_BUILD = $(CHECKS_BUILD)/clocks_fast
+
+check-clocks check-clocks-final check-clocks-final-fast:
 	mkdir -p $(CLOCK_BUILD)
 	@CHECK_DEF="$(CLOCK_DEF)" CHECK_SPEF="$(CLOCK_SPEF)" CHECK_SDC="$(CLOCK_SDC)" CHECK_LEFS="$(CLOCK_LEFS)" \
 	CHECK_LIBS="$(CLOCK_LIBS)" CHECK_RC="$(if $(CLOCK_SPEF),,$(PLATFORM_DIR)/setRC.tcl)" CHECK_CLOCK_LAYER=$(CLOCK_WIRE_LAYER) \
@@ -226,3 +251,44 @@ drc-window-runs: $(addsuffix /report.json,$(DRC_WINDOW_RUNS))
 $(SIGNOFF_OUT)/drc-$(DRC_WINDOW_NAME)-s%/report.json:
 	$(SIGNOFF) run $(DRC_WINDOW_CONFIG) --only drc --seed $* -j $(DRC_WINDOW_THREADS) --out $(@D) > $(@D).log 2>&1; \
 		tail -3 $(@D).log; test -f $@
+
+# SRAM clock duty on the workload run
+# Each macro clock pin's enable duty and gated edges over the core cycles out of reset, from revision
+# C's patched copy. The bench reads its cases from revision B1's copy, so both copies are made. Revision
+# B1 (MACRO_DUTY_DESIGN=design_b1.json MACRO_DUTY_OPTIONS=--ungated) has every edge on every pin.
+.PHONY: macro-duty
+
+MACRO_DUTY_BUILD = $(CHECKS_BUILD)/macro_duty
+MACRO_DUTY_DESIGN ?= design_c.json
+MACRO_DUTY_OPTIONS ?=
+design_file_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(1)"))$(2); \
+	print(value if isinstance(value, str) else " ".join(value))')
+
+# The gate of the macro clocks has the function of the cfg_clk gate's cell, and only its drive differs.
+$(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv: tb/cells/ICGx1_ASAP7_75t_L.sv
+	mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_L/ICGx5_ASAP7_75t_L/g' $< > $@
+
+macro-duty: eco-b1 revision-c $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv
+	printf '%s\n' $(wildcard tb/cells/*.sv) $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv $(wildcard rtl/macros/*.sv) \
+		$(call design_file_field,$(MACRO_DUTY_DESIGN),["files"]) \
+		$(call design_file_field,$(MACRO_DUTY_DESIGN),["bench"]["files"]) tb/macro_duty.sv > $(MACRO_DUTY_BUILD)/bench.f
+	$(call sim_run,$(MACRO_DUTY_BUILD)/bench.f,dpt_tb,+test=workload) > $(MACRO_DUTY_BUILD)/workload.log 2>&1; \
+		$(call sim_verdict,BENCH,$(MACRO_DUTY_BUILD)/workload.log)
+	$(PYTHON) scripts/macro_duty.py $(MACRO_DUTY_BUILD)/workload.log $(MACRO_DUTY_OPTIONS)
+
+# Hold buffers of the routed layout, held to the configuration's limit where it has one
+.PHONY: hold-buffers
+
+HOLD_BUFFER_LIMIT ?=
+
+hold-buffers: $(FLOW_RESULTS)/6_final.def
+	$(PYTHON) scripts/hold_buffers.py $< --lef-dir $(PLATFORM_DIR)/lef $(if $(HOLD_BUFFER_LIMIT),--max $(HOLD_BUFFER_LIMIT))
+
+# Share of the clock's edges at each SRAM clock pin, from the activity of the sign-off's power check
+.PHONY: clock-gated-share
+
+CLOCK_SHARE_ACTIVITY ?= $(SIGNOFF_OUT)/full-c/activity/activity.tcl
+
+clock-gated-share:
+	$(PYTHON) scripts/clock_gated_share.py $(CLOCK_SHARE_ACTIVITY)

@@ -98,6 +98,30 @@ foreach clock_name [lsort -unique [lmap row $rows { lindex $row 0 }]] {
   puts "check_clocks:   earliest [lindex $earliest 1], latest [lindex $latest 1]"
 }
 
+# SRAM clock pins, which are tapped early on purpose, against the registers' mean arrival of core_clk
+set core_rows [lsearch -all -inline -index 0 $rows core_clk]
+if {[llength $core_rows]} {
+  set core_mean [expr {[tcl::mathop::+ {*}[lmap row $core_rows { lindex $row 2 }]] / [llength $core_rows]}]
+  set rise [sta::time_sta_ui [lindex [[lindex [get_clocks core_clk] 0] waveform] 0]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set pin_name [[$iterm getMTerm] getName]
+      if {$pin_name ni {clk wclk rclk}} continue
+      set name "[string map {\\ {}} [$inst getName]]/$pin_name"
+      set arrival [get_property [get_pins $name] arrival_max_rise]
+      if {$arrival eq "" || abs($arrival) > 1e9} {
+        puts "check_clocks: FAIL, SRAM clock pin $name has no clock arrival"
+        set failed 1
+        continue
+      }
+      set latency [expr {$arrival - $rise}]
+      puts [format "check_clocks: SRAM %s at %.1f ps, %.1f ps ahead of the registers' mean" $name $latency \
+        [expr {$core_mean - $latency}]]
+    }
+  }
+}
+
 report_clock_latency -digits 1
 
 if {$failed} {

@@ -3,11 +3,27 @@
 set block [ord::get_db_block]
 
 # Constraints on the built tree
+# The port budgets take as reference the register nearest the mean clock arrival, chosen when the SDC
+# is read. With CTS_SDC_AFTER_PARASITICS the tree's wires are estimated first, as the sign-off reads its
+# parasitics before the SDC; read before them, the choice missed the mean by up to 8 ps at the fast
+# corner, which the repair then took for hold margin on every input port.
 set ::clock_tree_built 1
+if {[info exists ::env(CTS_SDC_AFTER_PARASITICS)] && $::env(CTS_SDC_AFTER_PARASITICS)} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 source $::env(DPT_FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# In scan shift the register ports count from scan_clk's mean arrival, which is core_clk's registers',
+# while the functional constraints count them from cfg_clk's, some 40 ps later behind its gate. With
+# SHIFT_PORT_REFERENCE the earlier reference is added for hold, so that the repair covers both modes.
+if {[info exists ::env(SHIFT_PORT_REFERENCE)] && $::env(SHIFT_PORT_REFERENCE)} {
+  set_input_delay {*}[at_mean_arrival core_clk] -min 0 -add_delay $csr_inputs
+}
 
 proc slow_arrival {pin_name} {
   with_output_to_variable text { report_arrival -scene slow -digits 3 [get_pins $pin_name] }
@@ -69,11 +85,18 @@ proc pick_tap {candidates target offset x y} {
 # One tap buffer for each SRAM, beside its clock pin
 set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set taps {}
+set gates {}
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin net_name
+  lassign $entry inst_name pin net_name gate_name
   dict lappend taps $inst_name $pin
+  dict set gates $inst_name $pin $gate_name
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Each SRAM gets one tap: a buffer beside its clock pin, or where the pins have clock gates of their own,
+# the gates themselves, moved beside the pin. A gate already drives the pin within its slew limit, and a
+# buffer ahead of it would only add delay that the tap has to find earlier in the tree.
 set tap_buffers {}
 dict for {inst_name pins} $taps {
   set macro [$block findInst $inst_name]
@@ -83,6 +106,20 @@ dict for {inst_name pins} $taps {
     set bx [expr {[$box xMin] - 3 * $dbu}]
   } else {
     set bx [expr {[$box xMax] + 2 * $dbu}]
+  }
+  set gated [lsearch -all -inline -not [lmap pin $pins { dict get $gates $inst_name $pin }] {}]
+  if {[llength $gated]} {
+    set inputs {}
+    set gate_offset 0
+    foreach gate_name $gated {
+      set gate [$block findInst $gate_name]
+      $gate setLocation $bx [expr {$y + $gate_offset * $row_height}]
+      $gate setPlacementStatus PLACED
+      lappend inputs [$gate findITerm CLK]
+      set gate_offset [expr {$gate_offset + 1}]
+    }
+    lappend tap_buffers [list [lindex $gated 0] $inputs $macro [lindex $pins 0] $bx $y gate]
+    continue
   }
   set short [string map {\\ {} / _} $inst_name]
   set buffer [odb::dbInst_create $block $tap_master sram_clock_tap_$short]
@@ -94,7 +131,7 @@ dict for {inst_name pins} $taps {
   }
   $buffer setLocation $bx $y
   $buffer setPlacementStatus PLACED
-  lappend tap_buffers [list $buffer $macro [lindex $pins 0] $bx $y]
+  lappend tap_buffers [list $buffer [list [$buffer findITerm A]] $macro [lindex $pins 0] $bx $y buffer]
 }
 
 # The tap's own delay is first guessed, then measured for each SRAM, and the best of four passes is kept.
@@ -103,20 +140,21 @@ set best {}
 foreach tap $tap_buffers { dict set offsets [lindex $tap 0] 25.0 }
 for {set pass 1} {$pass <= 5} {incr pass} {
   foreach tap $tap_buffers {
-    lassign $tap buffer macro pin x y
+    lassign $tap buffer inputs macro pin x y
     if {$pass <= 4} {
       set chosen [pick_tap $candidates $target [dict get $offsets $buffer] $x $y]
     } else {
       set chosen [lindex [dict get $best $buffer] 1]
     }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect [lindex $chosen 0]
+    foreach input $inputs {
+      if {[$input getNet] ne "NULL"} { $input disconnect }
+      $input connect [lindex $chosen 0]
+    }
     dict set chosen_of $buffer $chosen
   }
   estimate_parasitics -placement
   foreach tap $tap_buffers {
-    lassign $tap buffer macro pin x y
+    lassign $tap buffer inputs macro pin x y
     set arrival [slow_arrival "[string map {\\ {}} [$macro getName]]/$pin"]
     set chosen [dict get $chosen_of $buffer]
     dict set offsets $buffer [expr {$arrival - [lindex $chosen 1]}]
@@ -131,7 +169,13 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   }
 }
 
-foreach tap $tap_buffers { [lindex $tap 0] setDoNotTouch 1 }
+foreach tap $tap_buffers {
+  if {[lindex $tap end] eq "buffer"} {
+    [lindex $tap 0] setDoNotTouch 1
+  } else {
+    foreach input [lindex $tap 1] { [$input getInst] setDoNotTouch 1 }
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
@@ -143,6 +187,9 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
+if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
+  source $::env(HOLD_REPAIR_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose

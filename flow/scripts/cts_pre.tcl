@@ -15,7 +15,8 @@ foreach inst [$block getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 
-# SRAM clock pins are taken off here and hung on a tap of the register tree after it is built.
+# SRAM clock pins are taken off here and hung on a tap of the register tree after it is built. Where
+# the pin has a clock gate of its own, the gate's clock input is taken off instead, and the gate stays.
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -24,11 +25,24 @@ foreach inst [$block getInsts] {
     if {$pin ni {clk wclk rclk}} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName] ""]
+      $iterm disconnect
+    } else {
+      set gate_clock [$gate findITerm CLK]
+      lappend ::sram_clock_pins [list [$inst getName] $pin [[$gate_clock getNet] getName] [$gate getName]]
+      $gate_clock disconnect
+    }
   }
 }
-puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins off the tree"
+puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins off the tree,\
+  [llength [lsearch -all -not -index 3 $::sram_clock_pins {}]] of them behind their own clock gate"
 
 # Clock wires are mostly on M5, whose resistance is well under the platform's clock estimate.
 set_wire_rc -clock -layer M5
