@@ -283,7 +283,7 @@ macro-duty: eco-b1 revision-c $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv
 HOLD_BUFFER_LIMIT ?=
 
 hold-buffers: $(FLOW_RESULTS)/6_final.def
-	$(PYTHON) scripts/hold_buffers.py $< --lef-dir $(PLATFORM_DIR)/lef $(if $(HOLD_BUFFER_LIMIT),--max $(HOLD_BUFFER_LIMIT))
+	$(PYTHON) scripts/hold_buffers.py $< --lef-dir $(PLATFORM_DIR)/lef --classes $(if $(HOLD_BUFFER_LIMIT),--max $(HOLD_BUFFER_LIMIT))
 
 # Share of the clock's edges at each SRAM clock pin, from the activity of the sign-off's power check
 .PHONY: clock-gated-share

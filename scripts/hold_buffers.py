@@ -7,6 +7,8 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
 # The repair names each hold buffer hold<N>, and no other cell of the design starts so.
 HOLD_NAME = re.compile(r"^hold\d+$")
 
@@ -44,11 +46,52 @@ def components(path):
         raise SystemExit(f"hold_buffers: FAIL, {path} has no COMPONENTS section")
 
 
+def hold_loads(path):
+    """Loads of each hold buffer's output net, from the NETS section, wiring left out."""
+    loads = {}
+    with open(path) as handle:
+        text = handle.read()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise SystemExit(f"hold_buffers: FAIL, {path} has no NETS section")
+    for statement in text[start:end].split(";")[1:]:
+        connections = CONNECTION.findall(statement.split("+", 1)[0])
+        pins = [(instance.replace("\\", ""), pin) for instance, pin in connections]
+        drivers = [instance for instance, pin in pins if HOLD_NAME.match(instance) and pin == "Y"]
+        if drivers:
+            loads[drivers[0]] = [(instance, pin) for instance, pin in pins if (instance, pin) != (drivers[0], "Y")]
+    return loads
+
+
+def endpoint_class(buffer, loads, seen=None):
+    """Class of the ends that a hold buffer delays, through any buffers after it."""
+    seen = seen or set()
+    seen.add(buffer)
+    classes = set()
+    for instance, pin in loads.get(buffer, []):
+        if HOLD_NAME.match(instance):
+            if instance not in seen:
+                classes |= endpoint_class(instance, loads, seen)
+        elif instance == "PIN":
+            classes.add("output port")
+        elif instance.endswith("u_macro"):
+            classes.add("SRAM input")
+        elif pin == "SI":
+            classes.add("scan input")
+        elif pin == "D":
+            classes.add("register data")
+        else:
+            classes.add("logic")
+    return classes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--max", type=int, help="fail above this many hold buffers")
+    parser.add_argument("--classes", action="store_true", help="count the buffers by the ends they delay")
     args = parser.parse_args()
 
     areas = lef_areas(args.lef_dir)
@@ -70,6 +113,11 @@ def main():
     area = sum(areas[master] * number for master, number in masters.items())
     for master, number in masters.most_common():
         print(f"hold_buffers: {master} {number}")
+    if args.classes:
+        loads = hold_loads(args.def_file)
+        classes = Counter(" and ".join(sorted(endpoint_class(buffer, loads))) or "none" for buffer in loads)
+        for name, number in classes.most_common():
+            print(f"hold_buffers: ends at {name}: {number}")
     limit = f", limit {args.max}" if args.max is not None else ""
     verdict = "FAIL" if args.max is not None and count > args.max else "PASS"
     print(f"hold_buffers: {verdict}, {count} hold buffers of {total} cells, {area:.1f} um2{limit}")
