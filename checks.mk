@@ -70,13 +70,14 @@ equiv: $(EQUIV_NETLIST) $(EQUIV_RTL)
 
 # Unknown control outputs after reset, in the RTL and in the synthesized netlist
 XCHECK_BUILD = $(CHECKS_BUILD)/xcheck
-XCHECK_SOURCES = $(wildcard rtl/macros/*.sv) $(wildcard tb/cells/*.sv) $(RTL_SOURCES)
+# The kit's cell models come along for cells that an RTL instantiates, such as revision C's ICGx5 gates.
+XCHECK_SOURCES = $(wildcard rtl/macros/*.sv) $(wildcard tb/cells/*.sv) $(CELL_MODELS) $(RTL_SOURCES)
 XCHECK_NETLIST = $(NETLIST)
 XCHECK_THREADS = 4
 
 xcheck: xcheck-rtl xcheck-netlist
 
-xcheck-rtl:
+xcheck-rtl: $(CELL_MODELS)
 	mkdir -p $(XCHECK_BUILD)
 	printf '%s\n' $(XCHECK_SOURCES) tb/xcheck_tb.sv > $(XCHECK_BUILD)/rtl.f
 	$(call sim_run,$(XCHECK_BUILD)/rtl.f,xcheck_tb,$(call sim_parameter,CLIP_LANES,$(CLIP_LANES))) \
