@@ -385,3 +385,84 @@ Setup through the hold into the leaf FIFO has +309.5 ps at SS, and hold
 into the FIFO has +103.4 ps at FF. The worst hold through the change is
 +47.1 ps at FF, on the new flop's own feedback, and the ``cfg_clk`` skew is
 3.5 ps over 90 registers.
+
+Revision C
+----------
+
+Revision C takes version 2 of the register map into the RTL as ordinary
+logic, puts a clock gate in front of each of the 15 SRAM clock pins, enabled
+by its macro's own enable, and is laid out again on revision B's outline and
+pins. The section of the plan on revision C was reviewed once. Three
+findings were reported, one of high and two of medium severity, and all
+three were taken into the plan and the specification (section Revision C).
+Their ids belong to this section, and the findings C1 to C6 of the block
+plan above are others.
+
+A finding is closed when the runs and checks that cover it pass on revision
+C's routed layout and its fix is in revision C's patches or flow. The
+figures of those runs are in run record "Revision C", from release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 17 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - An ``ICGx1`` gate driving a macro clock pin of about 25 fF gives a
+       transition of about 325 ps at SS (209 ps at TT), over the views'
+       limit of 227 ps and the gate's own 320 ps. Clock gates are kept out
+       of repair, and the macro clock pins are hung on taps after the tree,
+       so no step of the flow would mend it. With 157 ps inside the gate at
+       SS, the tap would also have to arrive about 205 ps ahead of the
+       registers.
+     - high
+     - The wrapper instantiates the gate at a size that meets the pin
+       (``ICGx5``, about 72 ps of transition and 54 ps of delay at SS), or
+       follows it with the tap buffer. The specification derives the tap
+       target with the gate's delay at SS and FF.
+     - the sign-off's slew and capacitance checks on ``dpt-c``, and the
+       project's clock check with each SRAM clock's arrival against the
+       registers' at SS and FF
+     - closed: the gates are ``ICGx5`` and take the tap themselves; the
+       sign-off's electrical checks pass on ``dpt-c`` in release 1.3, and
+       the SRAM clocks lead the registers by 52.8 to 86.4 ps at SS and 37.3
+       to 65.5 ps at FF
+   * - C2
+     - The draft asked for at most 6,000 hold buffers and at most
+       11,300 um2 of cells. 6,000 buffers land at about 11,470 to
+       11,580 um2, so 11,300 um2 would need about 3,700 buffers.
+     - medium
+     - The targets are derived together: at most 6,000 hold buffers and at
+       most 11,500 um2.
+     - the ``cell_area_um2`` goal of ``dpt-c``, and the project's count of
+       hold buffers on revisions B and C
+     - closed: 11,043.9 um2 of cells (goal met in release 1.3) and 3,598
+       hold buffers, against revision B's 12,074
+   * - C3
+     - The draft had revision C's bench check each macro clock's edges
+       against its enable. The sign-off's bench may not reach inside the
+       design, the final netlist is flat, and revision B1's bench already
+       has the twelve runs that the configuration allows. Enable logic of
+       the gates' own would also add mutants that only the power would
+       show.
+     - medium
+     - Each gate's enable is the same net as its macro's enable pin, an
+       enable registered early that feeds both. The gated share of each
+       clock is measured by the project's own script from the power check's
+       activity. A mutant at a gate's enable alone is replaced by the
+       sign-off when its proof decides it, and one left undecided is a
+       listed survivor. Listing the SRAM wrappers under ``mutants.keep``
+       was proposed and not taken, because it would take release 1.2's
+       survivor at the register file's read enable out of the draw, and the
+       draw is never changed to remove a survivor.
+     - the mutants check on revision C's RTL and bench, with its draw and
+       survivors compared with release 1.2's
+     - open: the gates share their macros' enable nets, and the power
+       check's activity gives each pin 0.0 to 46.6% of the edges (23.7% on
+       average); the mutants check catches 25 of 30, with a survivor at a
+       gate's test pin that only power shows (row ``dpt-c:mutants``)

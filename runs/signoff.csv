@@ -62,9 +62,32 @@ dpt-b1,node_step_rate,1
 dpt-b1,period_ns,0.943
 dpt-b1,power_mw,91.7043
 dpt-b1,setup_slack_ns,0.033441
-dpt-b1,synth_cells,58667
+dpt-b1,synth_cells,58525
 dpt-b1,timed_endpoints,60410
 dpt-b1,wire_length_um,536420
+dpt-c,bench_build_cycles,582
+dpt-c,bench_build_triangles,9
+dpt-c,bench_clip_lanes,2
+dpt-c,bench_cycles,5230
+dpt-c,bench_loaded_cycles,4626
+dpt-c,bench_loaded_steps,2313
+dpt-c,bench_step_latency,9
+dpt-c,build_cycles_per_triangle,64.6667
+dpt-c,cell_area_um2,11043.9
+dpt-c,cell_power_mw,26.9663
+dpt-c,core_area_um2,29295.3
+dpt-c,die_area_um2,30824.7
+dpt-c,excepted_endpoints,24
+dpt-c,exceptions,8
+dpt-c,hold_slack_ns,0.002191
+dpt-c,max_delays_ns,4.4715
+dpt-c,node_step_rate,1
+dpt-c,period_ns,0.943
+dpt-c,power_mw,59.5749
+dpt-c,setup_slack_ns,0.036298
+dpt-c,synth_cells,57632
+dpt-c,timed_endpoints,60442
+dpt-c,wire_length_um,518142
 dpt_1g2,bench_build_cycles,582
 dpt_1g2,bench_build_triangles,9
 dpt_1g2,bench_clip_lanes,2
