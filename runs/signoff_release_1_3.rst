@@ -78,5 +78,5 @@ Revision C
    working  hold_buffers: PASS, 3598 hold buffers of 145932 cells, 251.4 um2, limit 6000
 
 The run renewed ``runs/signoff.csv`` with revision C's rows. Its views, the
-SRAM clock arrivals at FF and sixteen further DRC seeds ran on the working
+SRAM clock arrivals at FF and twenty-four further DRC seeds ran on the working
 build's identical layout (run record "Revision C").
