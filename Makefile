@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci test model-test cases function function-1g2 early early-1g2 signoff signoff-a signoff-b signoff-1g2 signoff-record \
 	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a signoff-b1 signoff-record-b1 \
-	signoff-c signoff-record-c own-checks-c early-c function-c
+	signoff-c signoff-record-c own-checks-c early-c function-c signoff-wide signoff-record-wide own-checks-wide early-wide
 
 all: place
 
@@ -51,6 +51,11 @@ early-c:
 	$(MAKE) --no-print-directory FLOW_VARIANT=c place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_C) --early build/flow/results/asap7/dpt/c/3_place.def --out $(SIGNOFF_OUT)/early-c
 
+# The derivative's floorplan, its starting utilization, and its constraints and taps on the placed design
+early-wide:
+	$(MAKE) --no-print-directory FLOW_VARIANT=wide place check-start-utilization
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_WIDE) --early build/flow/results/asap7/dpt/wide/3_place.def --out $(SIGNOFF_OUT)/early-wide
+
 # The project's own checks on the layout
 own-checks: check-floorplan $(if $(START_UTILIZATION_CEILING),check-start-utilization) check-vt check-vt-final \
 	check-clocks-final scan-sim xcheck xcheck-final equiv
@@ -66,6 +71,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-b1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
 	$(MAKE) --no-print-directory signoff-c || status=1; \
+	$(MAKE) --no-print-directory signoff-wide || status=1; \
 	exit $$status
 
 signoff-a:
@@ -109,6 +115,9 @@ signoff-record-1g2:
 signoff-record-c:
 	$(MAKE) --no-print-directory signoff-c SIGNOFF_FLAGS=--record
 
+signoff-record-wide:
+	$(MAKE) --no-print-directory signoff-wide SIGNOFF_FLAGS=--record
+
 # Revision C: its own synthesis and layout on revision B's outline, compared with revision B's routed
 # layout by its [frozen] table
 signoff-c:
@@ -125,6 +134,27 @@ signoff-c:
 # Own checks of revision C: those of revision B, and the hold buffers against the target
 own-checks-c:
 	$(MAKE) --no-print-directory FLOW_VARIANT=c own-checks check-clocks-final-fast hold-buffers \
+		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
+
+# The derivative dpt_wide: revision C's synthesized netlist on a landscape outline of its own, whose
+# [frozen] table compares its ports and their order with revision C's routed layout
+SIGNOFF_CONFIG_WIDE = signoff/dpt_wide.toml
+
+signoff-wide:
+	$(MAKE) --no-print-directory eco-b1
+	$(MAKE) --no-print-directory FLOW_VARIANT=c gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=wide gds
+	status=0; \
+	$(MAKE) --no-print-directory own-checks-wide || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_WIDE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-wide || status=1; \
+	$(MAKE) --no-print-directory clock-gated-share CLOCK_SHARE_ACTIVITY=$(SIGNOFF_OUT)/full-wide/activity/activity.tcl \
+		|| status=1; \
+	exit $$status
+
+# Own checks of the derivative: those of revision C, and each loop stage's longest distance at placement
+# against revision C's
+own-checks-wide:
+	$(MAKE) --no-print-directory FLOW_VARIANT=wide own-checks check-clocks-final-fast hold-buffers \
 		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
 
 # Layout groups of the sign-off on revision B, while working on it
@@ -147,7 +177,12 @@ comparison:
 
 # Everything that CI runs on a landing
 ci: model-test xcheck bench-random function function-1g2 function-b1 function-c check-floorplan check-vt scan-sim equiv \
-	early early-1g2 early-c
+	early early-1g2 early-c early-wide
+
+# Revision C and the derivative share a synthesis, which two placements side by side would both start.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+early-wide: early-c
+endif
 
 clean:
 	rm -rf build/flow build/signoff

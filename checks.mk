@@ -229,6 +229,30 @@ grade-gap:
 	$(MAKE) --no-print-directory timing-classes FLOW_VARIANT=b TIMING_CLASS_SDC=flow/constraints/dpt_1g2_func.sdc \
 		TIMING_CLASS_DIR=$(CHECKS_BUILD)/timing_classes/gap
 
+# Longest placed path in each stage of the node-step loop, the current variant's placement against
+# revision C's. The placed DEFs are no prerequisites, because the rule for 3_place.def would run the
+# flow's placement again wherever they look out of date.
+.PHONY: loop-distances
+
+LOOP_DISTANCE_DIR = $(CHECKS_BUILD)/loop_distances
+LOOP_DISTANCE_LAYOUTS = c $(filter-out c,$(FLOW_VARIANT))
+LOOP_DISTANCE_SDC ?= $(FUNC_SDC)
+LOOP_DISTANCE_THREADS = 4
+LOOP_DISTANCE_FLAGS ?= --fail-on-worse
+
+loop-distances:
+	mkdir -p $(LOOP_DISTANCE_DIR)
+	for layout in $(LOOP_DISTANCE_LAYOUTS); do \
+		PLATFORM_DIR=$(PLATFORM_DIR) DISTANCE_LEFS="$(VIEW_LEFS)" DISTANCE_LIBS="$(VIEW_SLOW_LIBS)" \
+		DISTANCE_DEF=$(FLOW_BUILD)/results/asap7/dpt/$$layout/3_place.def DISTANCE_SDC=$(LOOP_DISTANCE_SDC) \
+		DISTANCE_OUT=$(LOOP_DISTANCE_DIR)/$$layout.tsv DISTANCE_THREADS=$(LOOP_DISTANCE_THREADS) \
+		$(LAYOUT_EXE) -exit -no_splash scripts/loop_distances.tcl > $(LOOP_DISTANCE_DIR)/$$layout.log 2>&1 \
+			|| { tail -20 $(LOOP_DISTANCE_DIR)/$$layout.log; exit 1; }; \
+		grep -h "^loop_distances\|^worst slack" $(LOOP_DISTANCE_DIR)/$$layout.log; \
+	done
+	$(PYTHON) scripts/loop_distances.py $(foreach layout,$(LOOP_DISTANCE_LAYOUTS),$(layout)=$(LOOP_DISTANCE_DIR)/$(layout).tsv) \
+		$(LOOP_DISTANCE_FLAGS) -o $(LOOP_DISTANCE_DIR)/stages.rst
+
 # DRC on further window samples
 # Each seed draws other windows of the die. A seed whose folder already holds report.json is taken as
 # it is. After the layout changes, its seed folders must be removed by hand, because the tally refuses

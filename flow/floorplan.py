@@ -50,6 +50,12 @@ STRAP_OVERLAP = 0.3
 
 MASTERS = ("fakeram_256x128", "fakeram7_64x256", "fakeregfile_64x64")
 
+# Landscape outline of the derivative: the port strips at the west and east edges hold the boundary
+# registers, the bands under the north pins and over the south pins hold the builder and the register bus.
+PORT_STRIP = 12.0
+WIDE_NORTH_BAND = 10.0
+WIDE_SOUTH_BAND = 12.0
+
 
 @dataclass
 class Macro:
@@ -109,6 +115,28 @@ def core_height_for(core_width):
     return snap_up(die_height - 2 * CORE_MARGIN, ROW_HEIGHT)
 
 
+def outline_landscape(cell_area, sizes, die_area_max):
+    """Core of a die whose east-west side is DIE_RATIO times its north-south side, at the target utilization.
+
+    Rows are rounded down, because a single row moves this die by about 124 um2 and rounding up crosses
+    the die-area limit; the width then follows the ratio on the site grid.
+    """
+    core_area = cell_area / TARGET_UTILIZATION + halo_area(sizes)
+    # width = 1.6 (height + 2m) - 2m, so height solves 1.6 h^2 + 1.2 m h = core area
+    margin_term = (DIE_RATIO - 1) * 2 * CORE_MARGIN
+    exact = (-margin_term + math.sqrt(margin_term**2 + 4 * DIE_RATIO * core_area)) / (2 * DIE_RATIO)
+    height = snap_down(exact, ROW_HEIGHT)
+    width = snap_down(DIE_RATIO * (height + 2 * CORE_MARGIN) - 2 * CORE_MARGIN, SITE_WIDTH)
+    die_area = (width + 2 * CORE_MARGIN) * (height + 2 * CORE_MARGIN)
+    free = width * height - halo_area(sizes)
+    print(f"floorplan: landscape core {width:.3f} x {height:.3f} um ({exact / ROW_HEIGHT:.2f} rows rounded down to "
+          f"{round(height / ROW_HEIGHT)}), die {width + 2 * CORE_MARGIN:.3f} x {height + 2 * CORE_MARGIN:.3f} um, "
+          f"{die_area:.1f} um2; {cell_area:.1f} um2 of cells on {free:.1f} um2 free is {100 * cell_area / free:.2f}%")
+    if die_area_max and die_area > die_area_max + 1e-6:
+        sys.exit(f"floorplan: die of {die_area:.1f} um2 is over the limit of {die_area_max:.1f} um2")
+    return width, height, cell_area / free
+
+
 def north_strip(core_width, frame_height, share, sizes):
     """Whole rows that a strip along the north edge takes to give up share of the frame's free area."""
     frame_free = core_width * frame_height - halo_area(sizes)
@@ -160,6 +188,61 @@ def place_macros(width, height, sizes):
     macros.append(Macro("u_engine/u_ray_state/u_macro", "fakeram7_64x256", ray_x, ray_y, ray_w, ray_h, "MY"))
     for index, (x, orientation) in enumerate(zip(queue_x, ("MY", "MY", "R0", "R0"))):
         macros.append(Macro(f"u_engine/u_queue/u_queue_{index}/u_macro", "fakeregfile_64x64", x, tmax_y, file_w, file_h, orientation))
+
+    for macro in macros:
+        macro.x = snap_down(macro.x, SITE_WIDTH)
+        macro.y = snap_down(macro.y, ROW_HEIGHT)
+    return macros
+
+
+def queue_columns(width, columns):
+    """West edges of the queue files astride the VSS bump columns at the given core x positions.
+
+    Each file overlaps the outermost VSS strap under that column's pads by STRAP_OVERLAP, which is
+    enough for the grid to join its M8 straps to it.
+    """
+    edges = []
+    straps = [VSS_STRAP_OFFSET + k * STRAP_PITCH for k in range(int(width / STRAP_PITCH) + 1)]
+    for column in columns:
+        under_pad = [x for x in straps if abs(x - column) <= PAD_SIZE / 2]
+        edges.append(min(under_pad) - STRAP_WIDTH / 2 + STRAP_OVERLAP)
+        edges.append(max(under_pad) + STRAP_WIDTH / 2 - STRAP_OVERLAP)
+    return edges
+
+
+def place_macros_wide(width, height, sizes, port_strip=PORT_STRIP):
+    """Macro places of the landscape outline, in core coordinates, around a central column.
+
+    The bank pairs flank the column, with the bank mux in each pair's channel and at the column's edges. The queue files
+    stand in the column's south end astride the two VSS bump columns nearest the middle, t-max back to
+    back with the first, and the ray-state SRAM above t-max with its pins facing the clip array east of it.
+    """
+    bank_w, bank_h = sizes["fakeram_256x128"]
+    ray_w, ray_h = sizes["fakeram7_64x256"]
+    file_w, file_h = sizes["fakeregfile_64x64"]
+    macros = []
+
+    # Every bank faces east on the west side and west on the east side: the inner banks face the column,
+    # and the outer ones their pair's channel. With the inner banks facing the channels, most of their
+    # logic was placed in the column, behind them.
+    bank_y = height - WIDE_NORTH_BAND - bank_h
+    pair_width = 2 * bank_w + BANK_CHANNEL
+    for first, x, orientation in ((0, port_strip + HALO, "MY"), (2, width - port_strip - HALO - pair_width, "R0")):
+        for index in (0, 1):
+            macros.append(Macro(f"u_banks/u_bank_{first + index}/u_macro", "fakeram_256x128",
+                                x + index * (bank_w + BANK_CHANNEL), bank_y, bank_w, bank_h, orientation))
+
+    edges = queue_columns(width, (width / 2 - BUMP_PITCH / 2, width / 2 + BUMP_PITCH / 2))
+    queue_x = [edges[0] - file_w, edges[1], edges[2] - file_w, edges[3]]
+    file_y = snap_down(WIDE_SOUTH_BAND, ROW_HEIGHT)
+    tmax_x = queue_x[0] - 2 * HALO - file_w
+    macros.append(Macro("u_engine/u_tmax/u_macro", "fakeregfile_64x64", tmax_x, file_y, file_w, file_h, "R0"))
+    ray_x = snap_up(port_strip + HALO + pair_width + 2 * HALO, SITE_WIDTH)
+    ray_y = snap_up(file_y + file_h + 2 * HALO, ROW_HEIGHT)
+    macros.append(Macro("u_engine/u_ray_state/u_macro", "fakeram7_64x256", ray_x, ray_y, ray_w, ray_h, "MY"))
+    for index, (x, orientation) in enumerate(zip(queue_x, ("MY", "MY", "R0", "R0"))):
+        macros.append(Macro(f"u_engine/u_queue/u_queue_{index}/u_macro", "fakeregfile_64x64", x, file_y, file_w,
+                            file_h, orientation))
 
     for macro in macros:
         macro.x = snap_down(macro.x, SITE_WIDTH)
@@ -335,13 +418,24 @@ def main():
     parser.add_argument("--cell-area", type=float, help="standard-cell area in um2, to size the core for 50%% utilization")
     parser.add_argument("--frame-height", type=float,
                         help="core height of the first outline, which fixes west, east and south pins")
+    parser.add_argument("--landscape", action="store_true",
+                        help="size a die 1.6 times as wide as it is tall from --cell-area, rows rounded down, "
+                             "with the macros around a central column")
+    parser.add_argument("--port-strip", type=float, default=PORT_STRIP,
+                        help="width of the landscape outline's west and east port strips in um")
+    parser.add_argument("--die-area-max", type=float, help="largest die area in um2; a larger outline stops")
     parser.add_argument("--north-strip", type=float,
                         help="share of the first outline's free area that a strip along the north edge takes; "
                              "the core loses the fewest whole rows that give it up")
     args = parser.parse_args()
 
     sizes = read_macro_sizes(args.lef_dir)
-    if args.cell_area:
+    utilization = TARGET_UTILIZATION
+    if args.landscape:
+        if not args.cell_area or args.core_width or args.core_height or args.north_strip:
+            parser.error("--landscape takes --cell-area alone for the outline")
+        width, height, _ = outline_landscape(args.cell_area, sizes, args.die_area_max)
+    elif args.cell_area:
         width, height = outline_from_cell_area(args.cell_area, sizes)
         print(f"CORE_WIDTH = {width:.3f}\nCORE_HEIGHT = {height:.3f}")
         if not args.out:
@@ -352,7 +446,6 @@ def main():
     else:
         parser.error("give --core-width or --cell-area")
     frame = args.frame_height or height
-    utilization = TARGET_UTILIZATION
     strip = None
     if args.north_strip:
         if args.core_height:
@@ -366,7 +459,14 @@ def main():
     die_width = width + 2 * CORE_MARGIN
     die_height = height + 2 * CORE_MARGIN
 
-    macros = place_macros(width, height, sizes)
+    die_area = die_width * die_height
+    if args.die_area_max and die_area > args.die_area_max + 1e-6:
+        sys.exit(f"floorplan: die of {die_area:.1f} um2 is over the limit of {args.die_area_max:.1f} um2")
+
+    if args.landscape:
+        macros = place_macros_wide(width, height, sizes, args.port_strip)
+    else:
+        macros = place_macros(width, height, sizes)
     problems = check_macros(macros, width, height)
     if problems:
         sys.exit("floorplan: " + "; ".join(problems))
@@ -390,6 +490,8 @@ def main():
                     "box": [round(v + CORE_MARGIN, 3) for v in m.box()]} for m in macros],
         "blockages": [[round(v + CORE_MARGIN, 3) for v in box] for box in mouths],
         "pins": [{"edge": g["edge"], "patterns": g["patterns"]} for g in groups],
+        # The landscape west edge is too short for the ray pins to stay in its middle third.
+        "ray_pins": "centred" if args.landscape else "middle third",
     }
     if strip:
         plan["north_strip"] = strip

@@ -18,6 +18,7 @@ SCAN_TWIN = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFHQ|DFFLQN|DFFLQ)x")
 SYNCHRONIZER = re.compile(r"^u_clocking/u_\w+_sync/stage_[12]")
 SPARE = re.compile(r"^spare_")
+PIN_PITCH = 0.24
 SCAN_CHAINS = 16
 ORIENTATION_NAMES = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
@@ -186,7 +187,7 @@ def check_utilization(report, design, cells, plan, target, tolerance, ceiling=No
     share = area / free if free > 0 else float("inf")
     report.item("utilization", abs(share - target) <= tolerance,
                 f"{area:.1f} um2 of cells on {free:.1f} um2 of free core area is {100 * share:.1f}% "
-                f"(target {100 * target:.0f}% within {100 * tolerance:.0f} points)")
+                f"(target {100 * target:g}% within {100 * tolerance:g} points)")
     if ceiling is not None:
         report.item("utilization ceiling", share <= ceiling,
                     f"{100 * share:.2f}% of the free core area, at most {100 * ceiling:.2f}% allowed")
@@ -280,7 +281,12 @@ def check_pins(report, design, plan):
     ray = [p["location"][1] for n, p in design["pins"].items() if n.startswith("ray_") and p["location"]]
     hit = [p["location"][1] for n, p in design["pins"].items() if n.startswith("hit_") and p["location"]]
     frame = plan.get("frame_die_height", y2 - y1)
-    if ray:
+    if ray and plan.get("ray_pins", "middle third") == "centred":
+        middle = (min(ray) + max(ray)) / 2
+        report.item("ray pins", abs(middle - (y1 + y2) / 2) <= PIN_PITCH,
+                    f"from {min(ray):.2f} to {max(ray):.2f} um, centred at {middle:.2f} um, the edge's middle "
+                    f"at {(y1 + y2) / 2:.2f} um")
+    elif ray:
         inside = frame / 3 <= min(ray) and max(ray) <= 2 * frame / 3
         report.item("ray pins", inside, f"from {min(ray):.2f} to {max(ray):.2f} um, middle third "
                     f"{frame / 3:.2f} to {2 * frame / 3:.2f} um")
