@@ -151,11 +151,13 @@ signoff-wide:
 		|| status=1; \
 	exit $$status
 
-# Own checks of the derivative: those of revision C, and each loop stage's longest distance at placement
-# against revision C's
+# Own checks of the derivative: those of revision C, and the table of each loop stage's longest distance
+# at placement against revision C's. Stages that are longer with less slack are listed in the run record
+# "Derivative dpt_wide" and not held here, so the table stops only when it cannot be made.
 own-checks-wide:
 	$(MAKE) --no-print-directory FLOW_VARIANT=wide own-checks check-clocks-final-fast hold-buffers \
 		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
+	$(MAKE) --no-print-directory FLOW_VARIANT=wide loop-distances LOOP_DISTANCE_FLAGS=
 
 # Layout groups of the sign-off on revision B, while working on it
 PARTIAL_B_GROUPS = lock,placement,macros,grid,routing,timing,clocks,equiv

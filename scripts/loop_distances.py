@@ -157,8 +157,9 @@ def read_table(path):
 def summarize(rows):
     summary = {}
     for name, start, end, slack, distance in rows:
-        entry = summary.setdefault(name, {"worst": slack, "key": None})
-        entry["worst"] = min(entry["worst"], slack)
+        entry = summary.setdefault(name, {"worst": slack, "worst_distance": distance, "key": None})
+        if slack < entry["worst"]:
+            entry.update(worst=slack, worst_distance=distance)
         # Of equally long paths, the one with less slack is shown.
         if entry["key"] is None or (distance, -slack) > entry["key"]:
             entry.update(key=(distance, -slack), distance=distance, slack=slack, path=f"{start} to {end}")
@@ -177,7 +178,7 @@ def table(layouts, title):
     lines = [f".. list-table:: {title}" if title else ".. list-table::", "   :header-rows: 1", "", "   * - Stage"]
     for label in labels:
         lines += [f"     - Longest in {label} (um)", f"     - Its slack in {label} (ps)",
-                  f"     - Worst slack in {label} (ps)"]
+                  f"     - Worst slack in {label} (ps)", f"     - Its length in {label} (um)"]
     lines += [f"     - {label} against {reference}" for label in labels[1:]]
     lines.append(f"     - Longest path in {labels[-1]}")
     flags = []
@@ -188,9 +189,9 @@ def table(layouts, title):
         lines.append(f"   * - {name}" + ("" if name in STAGES else " (outside the loop)"))
         for entry in entries:
             if entry:
-                lines += [f"     - {entry[key]:.1f}" for key in ("distance", "slack", "worst")]
+                lines += [f"     - {entry[key]:.1f}" for key in ("distance", "slack", "worst", "worst_distance")]
             else:
-                lines += ["     - none", "     -", "     -"]
+                lines += ["     - none", "     -", "     -", "     -"]
         for label, entry in zip(labels[1:], entries[1:]):
             mark = ""
             if name in STAGES and flagged(entries[0], entry):

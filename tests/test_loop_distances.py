@@ -104,7 +104,7 @@ def test_longer_stage_with_less_slack_fails(tmp_path):
     assert result.returncode == 1, result.stderr
     rows = [row.split("\n     - ") for row in result.stdout.split("   * - ")[2:]]
     operands = [row for row in rows if row[0] == "Operands"][0]
-    assert operands[1:8] == ["64.0", "97.0", "97.0", "80.0", "90.0", "90.0", "longer with less slack"]
+    assert operands[1:10] == ["64.0", "97.0", "97.0", "64.0", "80.0", "90.0", "90.0", "80.0", "longer with less slack"]
     assert "longer with less slack, Operands in wide" in result.stderr
 
 
