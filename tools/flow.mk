@@ -29,3 +29,8 @@ HOLD_REPAIR_VARS = HOLD_REPAIR_TCL=$(CURDIR)/tools/hold_repair.tcl PRE_GLOBAL_RO
 # leaf clusters of up to 56 registers, and the routed tree had 30.5 ps of skew at SS against the plan's 30;
 # at 30 the skew was 21.5 ps and the insertion delay 269.0 ps (run record "Revision C").
 REVISION_C_CTS_TOOL_ARGS = $(CTS_TOOL_ARGS) -sink_clustering_size 30
+# The derivative dpt_wide also bounds each sink cluster to 20 um across. On its landscape die revision C's
+# setting left the routed tree's west half about 16 ps later than its east half, 32.4 ps of skew at SS
+# against the plan's 30; a bound of 30 um gave 30.8 ps, with the clock nets' non-default rule on every
+# level 30.8 ps, and 20 um gave 22.9 ps at 264.9 ps of insertion (run record "Derivative dpt_wide").
+WIDE_CTS_TOOL_ARGS = $(REVISION_C_CTS_TOOL_ARGS) -sink_clustering_max_diameter 20
