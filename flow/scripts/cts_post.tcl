@@ -191,6 +191,12 @@ if {[info exists ::env(HOLD_REPAIR_TCL)] && $::env(HOLD_REPAIR_TCL) ne ""} {
   source $::env(HOLD_REPAIR_TCL)
 }
 repair_timing_helper
+
+# On the derivative the repair took out the buffer of leaf_ready, which the sign-off's electrical check
+# failed. The other layouts keep theirs through the tree, and their releases are kept as they are.
+if {[info exists ::env(PORT_BUFFERS_AFTER_REPAIR)] && $::env(PORT_BUFFERS_AFTER_REPAIR) == 1} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
