@@ -466,3 +466,72 @@ figures of those runs are in run record "Revision C", from release 1.3.
        check's activity gives each pin 0.0 to 46.6% of the edges (23.7% on
        average); the mutants check catches 25 of 30, with a survivor at a
        gate's test pin that only power shows (row ``dpt-c:mutants``)
+
+Derivative dpt_wide
+-------------------
+
+The derivative ``dpt_wide`` lays revision C's synthesized netlist out again
+on a landscape outline, 1.6 times as wide east-west as it is tall, for the
+GPU's compact part. The section of the plan on the derivative was reviewed
+once. Three findings of high severity were reported, and all three were
+taken into the plan and into revision C's specification (section Derivative
+dpt_wide). A finding is closed when the runs and checks that cover it pass
+on the derivative's routed layout; the figures are in run record "Derivative
+dpt_wide".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 17 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - D1
+     - The draft sized the outline by the floorplan's rule for revision A,
+       which rounds rows up. Revision C's 10,072.1 um2 with spares needs a
+       core 139.08 um tall (515.09 rows), and 516 rows give a die of
+       229.824 x 143.64 um, 33,011.9 um2, over the 32,916 um2 that the
+       requirements allow. One row moves this die by about 124 um2.
+     - high
+     - 515 rows: core 225.072 x 139.050 um, die 229.392 x 143.370 um
+       (32,887.9 um2). The floorplan script rounds the rows down for the
+       landscape outline and stops on a die over the limit, and the
+       project's floorplan check holds the starting utilization within half
+       a point of 50%.
+     - the sign-off's die-area and outline goals on ``dpt_wide``, and
+       ``make check-start-utilization FLOW_VARIANT=wide``
+     - closed: 515 rows, die 229.392 x 143.370 um, 32,887.9 um2 (goal met in release 1.4); starting utilization 50.02%, and the check fails on revision C's 55.55%
+   * - D2
+     - The draft's frozen table kept ``logic`` against revision C's final
+       layout. The derivative's chains are stitched by its own placement,
+       the repair swaps pins, and its spare islands fall on a 12 by 7 grid
+       in place of 7 by 11, so spare flops appear and vanish by name.
+       Revision B's trial of the same item against revision A gave 10,314
+       to 14,351 changes.
+     - high
+     - The frozen table keeps ``ports`` and ``pin_order`` only, and the
+       sign-off's ``equiv`` against revision C's synthesis and ``rtl``
+       against revision C's RTL prove the logic, as on ``dpt-c``.
+     - ``frozen``, ``equiv`` and ``rtl`` on ``dpt_wide`` in the whole
+       sign-off
+     - closed: frozen 0 changes on ports and pin order against revision C; equiv proves 14,466 of 14,466 registers, and rtl passes (release 1.4)
+   * - D3
+     - The draft kept the intake, the ray-state SRAM and ``t_max`` at the
+       west pins and put clip, sort and queue east of a centred bank row,
+       which leaves about 25 um beneath the banks. Every step reads the
+       ray-state SRAM and ``t_max`` in cycle 1, so those wires ran at least
+       114 um (0 to 40 um on revision C), and bank 0 to sort about 133 um, on
+       a netlist with 36.3 ps of setup slack at SS.
+     - high
+     - All ten loop memories sit around the clip array in the middle of the
+       die, the bank pairs flanking a central column. Port registers stay at
+       their edges, and the ray bus and the leaf link cross inside their
+       port budgets. The run record compares each loop stage's longest
+       distance at placement with revision C's, and a stage that is longer
+       with less slack is fixed in the floorplan before routing.
+     - ``make loop-distances FLOW_VARIANT=wide``, and the worst setup paths
+       by class at placement and in the sign-off
+     - open: the loop memories sit around the central column and setup is +41.8 ps at SS in release 1.4, but six loop stages are longer with less slack at placement and two floorplan changes did not fix them (run record "Derivative dpt_wide")

@@ -59,3 +59,9 @@ release-1.3-b,sign-off,2,77365,11860,65.4,33.4,0,7.8,,0,signoff_release_1_3.rst
 release-1.3-b1,sign-off,2,77365,11860,65.4,33.4,0,7.7,,0,signoff_release_1_3.rst
 release-1.3-1g2,sign-off,2,76992,11885,65.5,30.1,0,10.1,,0,signoff_release_1_3.rst
 release-1.3-c,sign-off,2,67972,11044,66.7,36.3,0,2.2,,0,signoff_release_1_3.rst
+release-1.4-a,sign-off,2,75777,11676,57.9,38.5,0,6.0,,0,signoff_release_1_4.rst
+release-1.4-b,sign-off,2,77365,11860,65.4,33.4,0,7.8,,0,signoff_release_1_4.rst
+release-1.4-b1,sign-off,2,77365,11860,65.4,33.4,0,7.7,,0,signoff_release_1_4.rst
+release-1.4-1g2,sign-off,2,76992,11885,65.5,30.1,0,10.1,,0,signoff_release_1_4.rst
+release-1.4-c,sign-off,2,67972,11044,66.7,36.3,0,2.2,,0,signoff_release_1_4.rst
+release-1.4-wide,sign-off,2,69110,11458,63.8,41.8,0,1.9,,0,signoff_release_1_4.rst

@@ -110,3 +110,26 @@ dpt_1g2,setup_slack_ns,0.030119
 dpt_1g2,synth_cells,58766
 dpt_1g2,timed_endpoints,60408
 dpt_1g2,wire_length_um,534770
+dpt_wide,bench_build_cycles,582
+dpt_wide,bench_build_triangles,9
+dpt_wide,bench_clip_lanes,2
+dpt_wide,bench_cycles,5230
+dpt_wide,bench_loaded_cycles,4626
+dpt_wide,bench_loaded_steps,2313
+dpt_wide,bench_step_latency,9
+dpt_wide,build_cycles_per_triangle,64.6667
+dpt_wide,cell_area_um2,11458.5
+dpt_wide,cell_power_mw,27.8682
+dpt_wide,core_area_um2,31296.3
+dpt_wide,die_area_um2,32887.9
+dpt_wide,excepted_endpoints,24
+dpt_wide,exceptions,8
+dpt_wide,hold_slack_ns,0.001883
+dpt_wide,max_delays_ns,4.4715
+dpt_wide,node_step_rate,1
+dpt_wide,period_ns,0.943
+dpt_wide,power_mw,60.5339
+dpt_wide,setup_slack_ns,0.041751
+dpt_wide,synth_cells,57632
+dpt_wide,timed_endpoints,60442
+dpt_wide,wire_length_um,554240
