@@ -132,6 +132,94 @@ bench-random-%: bench-random-files
 		+test=$(BENCH_RANDOM_TEST)) > $(BENCH_BUILD)/random_$*.log 2>&1; \
 		$(call sim_verdict,BENCH,$(BENCH_BUILD)/random_$*.log) || (grep -h "ERROR" $(BENCH_BUILD)/random_$*.log | head -20; false)
 
+# Unit testbenches on the model's vectors
+# UNIT_RTL_DIR names the RTL under test, such as revision C's copy in build/revision_c/rtl, whose macro
+# models are taken from its own macros folder where it has one. A revision whose module ports differ needs
+# its own copy of the benches in UNIT_TB_DIR (revision C's engine has leaf_hold, which only
+# build/revision_c/tb/unit ties off). The vectors are drawn again on every run, so that a changed seed
+# takes effect. They hold no lane count, because clip_tb spaces and times its steps by CLIP_LANES itself.
+.PHONY: unit-benches unit-vectors-clip unit-vectors-front unit-bench-builder unit-bench-clip unit-bench-engine \
+	unit-bench-intake_front unit-bench-reciprocal
+
+UNIT_RTL_DIR ?= rtl
+UNIT_TB_DIR ?= tb/unit
+UNIT_CLIP_LANES ?= 4
+UNIT_BUILD ?= $(CHECKS_BUILD)/unit
+UNIT_VECTORS ?= $(UNIT_BUILD)/vectors
+UNIT_CLIP_SEED ?= 1
+UNIT_CLIP_STEPS ?= 4000
+UNIT_CLIP_IDLE ?= 0
+UNIT_FRONT_SEED ?= 7
+UNIT_ENGINE_SEED ?= 1
+UNIT_ENGINE_RAYS ?= 3000
+UNIT_TIME_LIMIT_S ?= 900
+
+UNIT_BENCHES = builder clip engine intake_front reciprocal
+UNIT_CLIP_CASES = random traversal exact corners
+UNIT_MACROS = $(or $(wildcard $(UNIT_RTL_DIR)/macros/*.sv),$(wildcard rtl/macros/*.sv))
+UNIT_SOURCES = $(UNIT_MACROS) $(wildcard tb/cells/*.sv) $(CELL_MODELS) $(wildcard $(UNIT_RTL_DIR)/*.sv)
+
+unit_files = mkdir -p $(UNIT_BUILD); printf '%s\n' $(UNIT_SOURCES) $(UNIT_TB_DIR)/$(1)_tb.sv > $(UNIT_BUILD)/$(1).f
+unit_run = timeout -k 30 $(UNIT_TIME_LIMIT_S) $(call sim_run,$(UNIT_BUILD)/$(1).f,$(1)_tb,$(2))
+
+# Exit status, pass lines and failure lines of a bench: $(call unit_verdict,LOG)
+# Every one of the bench's UNIT_RUNS runs must print a UNIT_PASS line, and no line may match UNIT_FAILURES.
+unit_verdict = status=$$?; test $$status -ne 124 || echo "no result within $(UNIT_TIME_LIMIT_S) s"; \
+	grep -h "$(UNIT_LINES)\|$(UNIT_PASS)\|$(UNIT_FAILURES)" $(1) | head -30; test $$status -eq 0 \
+	&& test $$(grep -c "$(UNIT_PASS)" $(1)) -eq $(UNIT_RUNS) && ! grep -q "$(UNIT_FAILURES)" $(1)
+
+# Pass and failure lines
+UNIT_RUNS = 1
+UNIT_PASS = ^BENCH PASS
+UNIT_FAILURES = ^BENCH FAIL\|^ERROR\|^FATAL\|: error:
+UNIT_LINES = _tb: \|^phase A
+
+# clip_tb and engine_tb print no pass line. They pass on exit status 0 with none of their failure lines,
+# and with their closing count at none failed.
+unit-bench-clip: UNIT_RUNS = $(words $(UNIT_CLIP_CASES))
+unit-bench-clip: UNIT_PASS = ^clip: [0-9]* passed, 0 failed
+unit-bench-clip: UNIT_FAILURES = ^step [0-9]\|results for\|^ERROR\|^FATAL\|: error:
+unit-bench-clip: UNIT_LINES = steps from\|^clip:
+unit-bench-engine: UNIT_PASS = ^[0-9]* passed, 0 failed
+unit-bench-engine: UNIT_FAILURES = ^FAIL\|^ERROR\|^FATAL\|: error:
+unit-bench-engine: UNIT_LINES = ^full load\|^engine_tb:\|^[0-9]* passed
+
+# Every bench runs even when another one fails.
+unit-benches:
+	$(MAKE) --no-print-directory --keep-going $(addprefix unit-bench-,$(UNIT_BENCHES))
+
+unit-vectors-clip:
+	$(PYTHON) tests/make_clip_vectors.py --out $(UNIT_VECTORS)/clip --seed $(UNIT_CLIP_SEED) --steps $(UNIT_CLIP_STEPS)
+
+unit-vectors-front:
+	$(PYTHON) tests/make_front_vectors.py --out $(UNIT_VECTORS)/front --seed $(UNIT_FRONT_SEED)
+
+# Front end
+unit-bench-reciprocal: unit-vectors-front $(CELL_MODELS)
+	$(call unit_files,reciprocal)
+	$(call unit_run,reciprocal,+vectors=$(UNIT_VECTORS)/front/reciprocal.hex) > $(UNIT_BUILD)/reciprocal.log 2>&1; \
+		$(call unit_verdict,$(UNIT_BUILD)/reciprocal.log)
+
+unit-bench-builder unit-bench-intake_front: unit-bench-%: unit-vectors-front $(CELL_MODELS)
+	$(call unit_files,$*)
+	$(call unit_run,$*,+vectors=$(UNIT_VECTORS)/front) > $(UNIT_BUILD)/$*.log 2>&1; \
+		$(call unit_verdict,$(UNIT_BUILD)/$*.log)
+
+# Clip array, one run for each vector file
+unit-bench-clip: unit-vectors-clip $(CELL_MODELS)
+	$(call unit_files,clip)
+	rm -f $(UNIT_BUILD)/clip.log; failed=0; for case in $(UNIT_CLIP_CASES); do \
+		$(call unit_run,clip,$(call sim_parameter,CLIP_LANES,$(UNIT_CLIP_LANES)) \
+			+vectors=$(UNIT_VECTORS)/clip/$$case.hex +idle=$(UNIT_CLIP_IDLE)) >> $(UNIT_BUILD)/clip.log 2>&1 \
+			|| failed=$$?; \
+	done; (exit $$failed); $(call unit_verdict,$(UNIT_BUILD)/clip.log)
+
+# Traversal engine
+unit-bench-engine: $(CELL_MODELS)
+	$(call unit_files,engine)
+	$(call unit_run,engine,$(call sim_parameter,CLIP_LANES,$(UNIT_CLIP_LANES)) +seed=$(UNIT_ENGINE_SEED) \
+		+rays=$(UNIT_ENGINE_RAYS)) > $(UNIT_BUILD)/engine.log 2>&1; $(call unit_verdict,$(UNIT_BUILD)/engine.log)
+
 # Vt mix of the placed design
 VT_DESIGN = $(FLOW_RESULTS)/3_place.def
 MAX_SLVT_PERCENT = 28
@@ -301,6 +389,32 @@ macro-duty: eco-b1 revision-c $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv
 	$(call sim_run,$(MACRO_DUTY_BUILD)/bench.f,dpt_tb,+test=workload) > $(MACRO_DUTY_BUILD)/workload.log 2>&1; \
 		$(call sim_verdict,BENCH,$(MACRO_DUTY_BUILD)/workload.log)
 	$(PYTHON) scripts/macro_duty.py $(MACRO_DUTY_BUILD)/workload.log $(MACRO_DUTY_OPTIONS)
+
+# Cycles without a step while nine rays traverse, by cause, on the bench's runs
+# Each test runs on its own, so that make -j runs them side by side. The design file's copy of the RTL
+# must have been made already (make derivative-4l for the default), and its macro models are taken from
+# that copy. The bench reads its cases from revision B1's copy (make eco-b1).
+.PHONY: step-stalls step-stall-files
+
+STEP_STALL_DESIGN ?= design_4l.json
+STEP_STALL_TESTS ?= workload levels stall leaf_hold hits
+STEP_STALL_BUILD ?= $(CHECKS_BUILD)/step_stalls
+STEP_STALL_FILES = $(call design_file_field,$(STEP_STALL_DESIGN),["files"])
+STEP_STALL_MODELS = $(or $(wildcard $(dir $(firstword $(STEP_STALL_FILES)))macros/*.sv),$(wildcard rtl/macros/*.sv))
+
+step-stalls: $(addprefix step-stall-,$(STEP_STALL_TESTS))
+	$(PYTHON) scripts/step_stalls.py $(foreach test,$(STEP_STALL_TESTS),$(STEP_STALL_BUILD)/$(test).log) \
+		-o $(STEP_STALL_BUILD)/stalls.rst
+
+step-stall-files: $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv
+	mkdir -p $(STEP_STALL_BUILD)
+	printf '%s\n' $(wildcard tb/cells/*.sv) $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv $(STEP_STALL_MODELS) \
+		$(STEP_STALL_FILES) $(call design_file_field,$(STEP_STALL_DESIGN),["bench"]["files"]) tb/step_stalls.sv \
+		> $(STEP_STALL_BUILD)/bench.f
+
+step-stall-%: step-stall-files
+	$(call sim_run,$(STEP_STALL_BUILD)/bench.f,$(call design_file_field,$(STEP_STALL_DESIGN),["bench"]["top"]),+test=$*) \
+		> $(STEP_STALL_BUILD)/$*.log 2>&1; $(call sim_verdict,BENCH,$(STEP_STALL_BUILD)/$*.log)
 
 # Hold buffers of the routed layout, held to the configuration's limit where it has one
 .PHONY: hold-buffers
