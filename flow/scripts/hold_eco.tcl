@@ -16,6 +16,14 @@ write_spef $eco_dir/routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $eco_dir/routed.spef
 }
+
+# Where the configuration asks, the port budgets count again from the registers' mean clock arrival on the
+# routed tree, as the final report and the sign-off count them. Left at the arrival chosen before
+# routing, the derivative dpt_4l's hit and stream inputs met hold here and missed it at sign-off.
+if {[info exists ::env(HOLD_ECO_SDC)] && $::env(HOLD_ECO_SDC) ne ""} {
+  set ::clock_tree_built 1
+  source $::env(HOLD_ECO_SDC)
+}
 set_propagated_clock [all_clocks]
 
 proc net_pins {net} {
