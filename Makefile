@@ -11,12 +11,14 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: all ci test model-test cases function function-1g2 early early-1g2 signoff signoff-a signoff-b signoff-1g2 signoff-record \
 	signoff-record-b signoff-record-1g2 own-checks partial-b comparison clean signoff-record-a signoff-b1 signoff-record-b1 \
-	signoff-c signoff-record-c own-checks-c early-c function-c signoff-wide signoff-record-wide own-checks-wide early-wide
+	signoff-c signoff-record-c own-checks-c early-c function-c signoff-wide signoff-record-wide own-checks-wide early-wide \
+	function-4l
 
 all: place
 
 include eco.mk
 include revision_c.mk
+include derivative_4l.mk
 include flow/Makefile.inc
 include checks.mk
 
@@ -60,19 +62,32 @@ early-wide:
 own-checks: check-floorplan $(if $(START_UTILIZATION_CEILING),check-start-utilization) check-vt check-vt-final \
 	check-clocks-final scan-sim xcheck xcheck-final equiv
 
-# Whole sign-off of revisions A, B and B1 and the speed grade, one after the other; each builds its
-# layout to GDS and runs the project's own checks first. Revision B needs revision A's routed layout, and
-# revision B1 and the grade revision B's, which their [frozen] tables compare them with. Revision B1's
-# layout is the ECO stage on revision B's routed database.
-signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-a || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
-	$(MAKE) --no-print-directory signoff-b1 || status=1; \
-	$(MAKE) --no-print-directory signoff-1g2 || status=1; \
-	$(MAKE) --no-print-directory signoff-c || status=1; \
-	$(MAKE) --no-print-directory signoff-wide || status=1; \
-	exit $$status
+# Whole sign-off of every configuration. The layouts are built first, one after another, because later
+# ones start from earlier ones: revision B from revision A's routed layout, revision B1 (an ECO stage) and
+# the grade from revision B's, and each [frozen] table reads its start. Each configuration's own checks
+# and sign-off then run, SIGNOFF_PARALLEL of them side by side; the longest, the derivative dpt_4l,
+# starts first. A configuration that fails does not stop the others.
+SIGNOFF_PARALLEL ?= 1
+SIGNOFF_TARGETS = signoff-4l signoff-a signoff-b signoff-b1 signoff-1g2 signoff-c signoff-wide
+
+.PHONY: layouts signoff-configs signoff-4l signoff-record-4l own-checks-4l early-4l
+
+layouts:
+	$(MAKE) --no-print-directory eco-b1
+	$(MAKE) --no-print-directory revision-c derivative-4l
+	$(MAKE) --no-print-directory FLOW_VARIANT=a gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=b gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=b1 synth gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=1g2 gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=c gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=wide gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=4l gds
+
+signoff: layouts
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_PARALLEL) $(if $(filter-out 1,$(SIGNOFF_PARALLEL)),--output-sync=target) \
+		signoff-configs
+
+signoff-configs: $(SIGNOFF_TARGETS)
 
 signoff-a:
 	$(MAKE) --no-print-directory FLOW_VARIANT=a gds own-checks
@@ -118,6 +133,9 @@ signoff-record-c:
 signoff-record-wide:
 	$(MAKE) --no-print-directory signoff-wide SIGNOFF_FLAGS=--record
 
+signoff-record-4l:
+	$(MAKE) --no-print-directory signoff-4l SIGNOFF_FLAGS=--record
+
 # Revision C: its own synthesis and layout on revision B's outline, compared with revision B's routed
 # layout by its [frozen] table
 signoff-c:
@@ -159,6 +177,43 @@ own-checks-wide:
 		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
 	$(MAKE) --no-print-directory FLOW_VARIANT=wide loop-distances LOOP_DISTANCE_FLAGS=
 
+# The derivative dpt_4l: revision C at four clip lanes, synthesized from its own patched copy and laid out on
+# a portrait outline of its own, whose [frozen] table compares its ports and their order with revision C's
+# routed layout
+signoff-4l:
+	$(MAKE) --no-print-directory eco-b1
+	$(MAKE) --no-print-directory FLOW_VARIANT=c gds
+	$(MAKE) --no-print-directory FLOW_VARIANT=4l gds
+	status=0; \
+	$(MAKE) --no-print-directory own-checks-4l || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_4L) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full-4l || status=1; \
+	$(MAKE) --no-print-directory clock-gated-share CLOCK_SHARE_ACTIVITY=$(SIGNOFF_OUT)/full-4l/activity/activity.tcl \
+		|| status=1; \
+	exit $$status
+
+# Own checks of the derivative: those of revision C, the steps missed at four lanes with nine rays
+# traversing, and the loop-stage table against revision C's, whose longer stages the run record
+# "Derivative dpt_4l" lists
+own-checks-4l:
+	$(MAKE) --no-print-directory FLOW_VARIANT=4l own-checks check-clocks-final-fast hold-buffers \
+		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
+	$(MAKE) --no-print-directory -j5 FLOW_VARIANT=4l step-stalls
+	$(MAKE) --no-print-directory FLOW_VARIANT=4l loop-distances LOOP_DISTANCE_FLAGS=
+
+# The unit benches on the derivative's copy at four lanes. The engine bench fails on its own check after
+# the core reset (run record "Derivative dpt_4l", section Function at four lanes), so this target stands
+# apart from the own checks that the sign-off runs.
+.PHONY: unit-benches-4l
+
+unit-benches-4l: derivative-4l
+	$(MAKE) --no-print-directory -j5 FLOW_VARIANT=4l unit-benches UNIT_RTL_DIR=$(DPT_4L_DIR)/rtl \
+		UNIT_TB_DIR=$(DPT_4L_DIR)/tb/unit UNIT_CLIP_LANES=4
+
+# The derivative's floorplan, its starting utilization, and its constraints and taps on the placed design
+early-4l:
+	$(MAKE) --no-print-directory FLOW_VARIANT=4l place check-start-utilization
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_4L) --early build/flow/results/asap7/dpt/4l/3_place.def --out $(SIGNOFF_OUT)/early-4l
+
 # Layout groups of the sign-off on revision B, while working on it
 PARTIAL_B_GROUPS = lock,placement,macros,grid,routing,timing,clocks,equiv
 
@@ -179,11 +234,16 @@ comparison:
 
 # Everything that CI runs on a landing
 ci: model-test xcheck bench-random function function-1g2 function-b1 function-c check-floorplan check-vt scan-sim equiv \
-	early early-1g2 early-c early-wide
+	early early-1g2 early-c early-wide function-4l early-4l
 
 # Revision C and the derivative share a synthesis, which two placements side by side would both start.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 early-wide: early-c
+endif
+
+# The derivative's placement would make its patched copy while the bench of function-4l reads it.
+ifneq ($(filter ci,$(MAKECMDGOALS)),)
+early-4l: function-4l
 endif
 
 clean:

@@ -14,12 +14,13 @@ B1_RTL_SOURCES = $(patsubst rtl/%,$(ECO_B1_DIR)/rtl/%,$(wildcard rtl/*.sv))
 
 # The originals are tracked by their checksums and never named as prerequisites, because some of them
 # (the pictures in doc/) are targets of the flow, which make would otherwise rebuild first. The file
-# is written only when a checksum changes.
+# is written only when a checksum changes, from a list of the make's own, so that makes side by side
+# never mix their lists.
 $(ECO_B1_SUMS): eco-b1-force
 	mkdir -p $(@D)
 	find $(ECO_B1_FOLDERS) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | LC_ALL=C sort \
-		| xargs sha1sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		| xargs sha1sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 eco-b1-force:
 

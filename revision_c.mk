@@ -15,8 +15,8 @@ C_RTL_SOURCES = $(patsubst rtl/%,$(REVISION_C_DIR)/rtl/%,$(wildcard rtl/*.sv))
 $(REVISION_C_SUMS): eco-b1-force
 	mkdir -p $(@D)
 	find $(ECO_B1_FOLDERS) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*' | LC_ALL=C sort \
-		| xargs sha1sum > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+		| xargs sha1sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 
 # B1's patches go first, in their own order, and revision C's follow. No fuzz, as for B1.
 $(REVISION_C_STAMP): $(REVISION_C_PATCHES) $(REVISION_C_SUMS)
