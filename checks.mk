@@ -311,6 +311,8 @@ timing-classes: $(TIMING_CLASS_DEF)
 	done
 	$(PYTHON) scripts/timing_classes.py SS=$(TIMING_CLASS_DIR)/paths_SS.tsv FF=$(TIMING_CLASS_DIR)/paths_FF.tsv \
 		--slack-max $(TIMING_CLASS_SLACK_PS) -o $(TIMING_CLASS_DIR)/classes.rst
+	$(PYTHON) scripts/timing_classes.py SS=$(TIMING_CLASS_DIR)/paths_SS.tsv FF=$(TIMING_CLASS_DIR)/paths_FF.tsv \
+		--slack-max $(TIMING_CLASS_SLACK_PS) --stages -o $(TIMING_CLASS_DIR)/stages.rst
 	cat $(TIMING_CLASS_DIR)/classes.rst
 
 grade-gap:

@@ -41,6 +41,7 @@ LOOP_MACRO = re.compile(f"({BANK}|{RAY_STATE}|{TMAX}|{QUEUE})u_macro$")
 READ_PORT = re.compile(f"({BANK}|{RAY_STATE})u_macro/(addr_in|ce_in|we_in|wd_in)$"
                        f"|({TMAX}|{QUEUE})u_macro/(raddr_in|ren_in)$"
                        f"|({BANK}|{RAY_STATE})u_clock_gate/ENA$|({TMAX}|{QUEUE})u_read_clock_gate/ENA$")
+WRITE_BACK = re.compile(r"u_engine/write_(valid|id|position)$")
 QUEUE_WRITE = re.compile(f"{QUEUE}(u_macro/(wen_in|waddr_in|wdata_in|wmask_in)|u_write_clock_gate/ENA)$")
 
 # Stages in loop order, and the classes outside the loop
@@ -118,7 +119,7 @@ def stage(start, end, start_clock, end_clock):
         return "Next: queue write"
     if CYCLE_0.match(end_name):
         return "Next: next address" if from_selected else "Issue: pyramid address from the scheduler and intake"
-    if from_selected:
+    if from_selected or WRITE_BACK.match(end_name):
         return "Next: write-back, scheduler and leaf records"
 
     # The timing table's classes for the rest

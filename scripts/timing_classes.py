@@ -7,7 +7,10 @@ read, clip array, reciprocal, sort and select, queue and next address, ports in 
 the builder and the rest. Prints a table in reStructuredText with, for each corner, check and class,
 the failing endpoints, the endpoints listed, the worst slack and the total negative slack.
 
-    timing_classes.py SS=setup_ss.tsv FF=paths_ff.tsv [--title TEXT] [-o FILE]
+    timing_classes.py SS=setup_ss.tsv FF=paths_ff.tsv [--title TEXT] [--stages] [-o FILE]
+
+With --stages the loop's paths are sorted into the stages of the loop-distance table (cycle 4, multiply
+and scale, among them) and the rest into its classes outside the loop.
 
 An unreadable table, a line that does not parse or a path that no class takes is an error.
 """
@@ -64,14 +67,23 @@ def read_table(path):
                 raise ValueError(f"{path}:{number}: cannot parse {line!r}")
             check, slack, start_clock, end_clock, start, end = fields
             rows.append((check, float(slack), start_clock, end_clock, start.rsplit("/", 1)[0] if "/" in start else start,
-                         end.rsplit("/", 1)[0] if "/" in end else end))
+                         end.rsplit("/", 1)[0] if "/" in end else end, start, end))
     return rows
 
 
-def summarize(rows):
+def loop_stages():
+    """The stage rules of the loop-distance table, which imports this module."""
+    import loop_distances
+    return loop_distances
+
+
+def summarize(rows, by_stage=False):
     summary = {}
-    for check, slack, start_clock, end_clock, start, end in rows:
-        name = classify(start, end, start_clock, end_clock)
+    for check, slack, start_clock, end_clock, start, end, start_pin, end_pin in rows:
+        if by_stage:
+            name = loop_stages().stage(start_pin, end_pin, start_clock, end_clock)
+        else:
+            name = classify(start, end, start_clock, end_clock)
         entry = summary.setdefault((check, name), {"count": 0, "listed": 0, "worst": None, "total": 0.0, "path": ""})
         entry["listed"] += 1
         if slack < 0:
@@ -83,15 +95,16 @@ def summarize(rows):
     return summary
 
 
-def table(corners, title, slack_max):
+def table(corners, title, slack_max, by_stage=False):
+    names = loop_stages().STAGES + loop_stages().OUTSIDE if by_stage else CLASS_NAMES
     lines = [f".. list-table:: {title}" if title else ".. list-table::", "   :header-rows: 1", "",
-             "   * - Corner and check", "     - Class", "     - Failing endpoints",
+             "   * - Corner and check", "     - Stage" if by_stage else "     - Class", "     - Failing endpoints",
              f"     - Endpoints under {slack_max:g} ps", "     - Worst (ps)", "     - Total negative (ps)",
              "     - Worst path"]
     for corner, rows in corners:
-        summary = summarize(rows)
+        summary = summarize(rows, by_stage)
         for check in ("setup", "hold"):
-            listed = [name for name in CLASS_NAMES if (check, name) in summary]
+            listed = [name for name in names if (check, name) in summary]
             count = sum(summary[(check, name)]["count"] for name in listed)
             under = sum(summary[(check, name)]["listed"] for name in listed)
             worsts = [summary[(check, name)]["worst"] for name in listed]
@@ -112,6 +125,8 @@ def main(argv=None):
     parser.add_argument("--title", default="")
     parser.add_argument("--slack-max", type=float, default=0.0,
                         help="the slack under which timing_paths.tcl listed endpoints, for the header")
+    parser.add_argument("--stages", action="store_true",
+                        help="sort the loop's paths into the stages of the loop-distance table instead")
     parser.add_argument("-o", "--output")
     args = parser.parse_args(argv)
     corners = []
@@ -120,7 +135,7 @@ def main(argv=None):
             parser.error(f"{item}: give CORNER=FILE")
         corner, path = item.split("=", 1)
         corners.append((corner, read_table(path)))
-    text = table(corners, args.title, args.slack_max)
+    text = table(corners, args.title, args.slack_max, args.stages)
     if args.output:
         with open(args.output, "w") as out:
             out.write(text)
