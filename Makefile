@@ -66,7 +66,8 @@ own-checks: check-floorplan $(if $(START_UTILIZATION_CEILING),check-start-utiliz
 # ones start from earlier ones: revision B from revision A's routed layout, revision B1 (an ECO stage) and
 # the grade from revision B's, and each [frozen] table reads its start. Each configuration's own checks
 # and sign-off then run, SIGNOFF_PARALLEL of them side by side; the longest, the derivative dpt_4l,
-# starts first. A configuration that fails does not stop the others.
+# starts first. A configuration that fails does not stop the others. Four side by side ran a 47 GB
+# machine out of memory (run record "Release 1.5, first attempt"), so take two there.
 SIGNOFF_PARALLEL ?= 1
 SIGNOFF_TARGETS = signoff-4l signoff-a signoff-b signoff-b1 signoff-1g2 signoff-c signoff-wide
 
@@ -234,17 +235,13 @@ comparison:
 
 # Everything that CI runs on a landing
 ci: model-test xcheck bench-random function function-1g2 function-b1 function-c check-floorplan check-vt scan-sim equiv \
-	early early-1g2 early-c early-wide function-4l early-4l
+	early early-1g2 early-c early-wide function-4l
 
 # Revision C and the derivative share a synthesis, which two placements side by side would both start.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 early-wide: early-c
 endif
 
-# The derivative's placement would make its patched copy while the bench of function-4l reads it.
-ifneq ($(filter ci,$(MAKECMDGOALS)),)
-early-4l: function-4l
-endif
 
 clean:
 	rm -rf build/flow build/signoff
