@@ -535,3 +535,76 @@ dpt_wide".
      - ``make loop-distances FLOW_VARIANT=wide``, and the worst setup paths
        by class at placement and in the sign-off
      - open: the loop memories sit around the central column and setup is +41.8 ps at SS in release 1.4, but six loop stages are longer with less slack at placement and two floorplan changes did not fix them (run record "Derivative dpt_wide")
+
+Derivative dpt_4l
+-----------------
+
+The derivative ``dpt_4l`` is revision C at four clip lanes on a portrait
+outline of its own, for the GPU's high-end part. The section of the plan on
+the derivative was reviewed once. Three serious findings and one small slip
+were reported, and all four were taken into the plan and into the
+derivative's specification (section Derivative dpt_4l). A finding is closed
+when the runs and checks that cover it pass on the derivative; the figures
+are in run record "Derivative dpt_4l".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 31 17 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - The draft set ``CLIP_LANES`` to 4 by the design file. The sign-off's
+       design file takes no parameters, the testbench may not override
+       them, and ``dpt`` defaults to two lanes. The bench, coverage, mutants
+       and ``rtl`` would have run two lanes against a four-lane netlist:
+       PARAMS reads 2, the lane goal fails, the step rate is measured at
+       half rate and ``rtl`` fails.
+     - high
+     - The derivative's own patch sets the default to 4 in a copy, as
+       revision C's patches do, with a design file of its own that the
+       derivative's synthesis reads too.
+     - ``bench_clip_lanes`` = 4 and ``node_step_rate`` in the derivative's
+       sign-off, and ``rtl`` against the patched RTL
+     - closed: PARAMS and the bench read four lanes, ``node_step_rate`` 1.0 and ``rtl`` passes against the patched RTL (whole sign-off of the derivative in a working build)
+   * - F2
+     - The leaf FIFO kept 32 entries. At four lanes up to ten steps hold
+       leaf credit (eight in the loop, the pick and the park slot), four
+       entries each at a leaf parent, and the pick looks for 8 more, so in
+       the leaf-parent part of a level-4 traversal with ``leaf_ready`` high
+       the loop cannot issue every cycle. Rays short of credit leave the
+       loaded cycles, so the rate can read 1.0 while the block stalls
+       itself.
+     - high
+     - The specification derives the depth for four lanes (48: 32 in the
+       loop, 8 in the slots, 8 that the pick leaves), set in the
+       derivative's patch and counted in the outline's cell area. The FIFO's
+       pointers now wrap at any multiple of four. The run record counts the
+       cycles with nine or more rays traversing and none issued.
+     - the throughput goals on ``dpt_4l``, and ``make step-stalls
+       FLOW_VARIANT=4l`` in the derivative's own checks
+     - closed: 48 entries; with nine rays traversing no step is lost to credit held in flight in any run, against 13 on the workload at 32 entries (run record "Derivative dpt_4l")
+   * - F3
+     - The draft allowed the specification's fallback of a nine-cycle loop
+       with scaling in a cycle of its own. ``dpt_regs`` reads 8 cycles at
+       four lanes, the locked csr run accepts PARAMS only as four lanes with
+       8 cycles or two lanes with 9, and the locked engine unit bench runs
+       an 8-cycle loop at four lanes.
+     - medium
+     - No fallback for this part. Cycle 4 (multiply and scale) closes by
+       Vt, sizing and placement, or stays a listed miss.
+     - the csr run at four lanes, and setup by loop stage at SS in the run
+       record
+     - closed: the csr run passes at four lanes with 8 cycles, and the multiply-and-scale stage meets at SS with +39.2 ps on the routed layout; the engine unit bench fails on its own race after the core reset, on every RTL (listed in the run record)
+   * - F4
+     - The draft's die "near 146 x 232 um" has a height over width of
+       1.589, outside the locked goal of 1.59 to 1.61.
+     - low
+     - The floorplan script sizes the die from the measured netlist at
+       1.6:1.
+     - the locked aspect goal on ``dpt_4l``
+     - closed: die 147.42 x 235.98 um, height over width 1.6007

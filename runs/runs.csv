@@ -65,3 +65,8 @@ release-1.4-b1,sign-off,2,77365,11860,65.4,33.4,0,7.7,,0,signoff_release_1_4.rst
 release-1.4-1g2,sign-off,2,76992,11885,65.5,30.1,0,10.1,,0,signoff_release_1_4.rst
 release-1.4-c,sign-off,2,67972,11044,66.7,36.3,0,2.2,,0,signoff_release_1_4.rst
 release-1.4-wide,sign-off,2,69110,11458,63.8,41.8,0,1.9,,0,signoff_release_1_4.rst
+4l-place,placement,4,68026,11354.9,51.6,16.9,0,,,,derivative_4l.rst
+4l-hold-eco-3ps,sign-off timing,4,,,,,0,-5.9,,,derivative_4l.rst
+4l-hold-eco-routed-budgets,sign-off timing,4,,,,,0,-0.2,,,derivative_4l.rst
+4l-tree-c,sign-off,4,74475,12124.5,62.3,23.2,0,2.0,0,0,derivative_4l.rst
+4l,sign-off,4,75214,12380.0,63.0,45.5,0,2.4,0,0,derivative_4l.rst
