@@ -613,3 +613,16 @@ What failed or went unchecked
 * The leaf FIFO's head is read with a row index that synthesis sees reach
   past the twelfth row (``SV-276``); the row pointer wraps at 11, so the
   value is never used, and the proofs pass.
+
+CI
+--
+
+CI runs the derivative's function checks at four lanes (``make
+function-4l``: lock, design and the twelve bench runs). With its early
+layout check as well (``make early-4l``), a clean run of commit ``ad4eab1``
+with nothing beside it took 27 minutes 31 seconds, over the 25 minutes
+allowed for it, so the early check was left out. A clean run of commit
+``05b9d9b`` without it took 21 minutes 50 seconds, with the derivative's
+sign-off and DRC seeds running beside it for most of that time, and a
+clean run of commit ``299ab4f`` with nothing beside it passed in 20 minutes
+6 seconds.
