@@ -433,3 +433,52 @@ CLOCK_SHARE_ACTIVITY ?= $(SIGNOFF_OUT)/full-c/activity/activity.tcl
 
 clock-gated-share:
 	$(PYTHON) scripts/clock_gated_share.py $(CLOCK_SHARE_ACTIVITY)
+
+# Loaded-cycle rule of the step scheduler
+# A bench of the scheduler alone makes the loaded cycles without a step that the testbench cannot reach.
+# A monitor bound into the scheduler judges every cycle of that bench and of each testbench run that the
+# design file lists. The design file's copy of the RTL must have been made already. The lane count
+# follows the design file, and the monitor fails when the RTL is built with another.
+.PHONY: loaded-cycles loaded-cycle-files loaded-cycle-unit
+
+LOADED_CYCLES_DESIGN ?= design_c.json
+LOADED_CYCLES_LANES ?= $(if $(filter design_4l.json,$(notdir $(LOADED_CYCLES_DESIGN))),4,2)
+LOADED_CYCLES_TESTS ?= $(patsubst +test=%,%,$(call design_file_field,$(LOADED_CYCLES_DESIGN),["bench"]["plusargs"]))
+LOADED_CYCLES_THREADS ?= 4
+LOADED_CYCLES_BUILD ?= $(CHECKS_BUILD)/loaded_cycles_$(basename $(notdir $(LOADED_CYCLES_DESIGN)))
+LOADED_CYCLES_FILES = $(call design_file_field,$(LOADED_CYCLES_DESIGN),["files"])
+LOADED_CYCLES_MODELS = $(or $(wildcard $(dir $(firstword $(LOADED_CYCLES_FILES)))macros/*.sv),$(wildcard rtl/macros/*.sv))
+LOADED_CYCLES_OPTIONS = $(call sim_threads,$(LOADED_CYCLES_THREADS)) $(call sim_define,LOADED_CYCLES_LANES=$(LOADED_CYCLES_LANES))
+
+loaded-cycles: loaded-cycle-unit $(addprefix loaded-cycle-,$(LOADED_CYCLES_TESTS))
+
+$(LOADED_CYCLES_BUILD)/ICGx5_ASAP7_75t_L.sv: tb/cells/ICGx1_ASAP7_75t_L.sv
+	mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_L/ICGx5_ASAP7_75t_L/g' $< > $@
+
+loaded-cycle-files: $(LOADED_CYCLES_BUILD)/ICGx5_ASAP7_75t_L.sv
+	mkdir -p $(LOADED_CYCLES_BUILD)
+	test -f "$(filter %/dpt_scheduler.sv,$(LOADED_CYCLES_FILES))"
+	ls $(LOADED_CYCLES_FILES) > /dev/null
+	printf '%s\n' $(filter %/dpt_scheduler.sv,$(LOADED_CYCLES_FILES)) tb/loaded_cycles.sv tb/loaded_cycles_tb.sv \
+		> $(LOADED_CYCLES_BUILD)/unit.f
+	printf '%s\n' $(wildcard tb/cells/*.sv) $(LOADED_CYCLES_BUILD)/ICGx5_ASAP7_75t_L.sv $(LOADED_CYCLES_MODELS) \
+		$(LOADED_CYCLES_FILES) $(call design_file_field,$(LOADED_CYCLES_DESIGN),["bench"]["files"]) tb/loaded_cycles.sv \
+		> $(LOADED_CYCLES_BUILD)/bench.f
+
+# The second verdict follows an assignment, so it judges only the PASS line and both are shown.
+loaded-cycle-unit: loaded-cycle-files
+	$(call sim_run,$(LOADED_CYCLES_BUILD)/unit.f,loaded_cycles_tb,$(call sim_parameter,CLIP_LANES,$(LOADED_CYCLES_LANES)) \
+		$(LOADED_CYCLES_OPTIONS)) > $(LOADED_CYCLES_BUILD)/unit.log 2>&1; \
+		$(call sim_verdict,CASES,$(LOADED_CYCLES_BUILD)/unit.log); cases=$$?; \
+		$(call sim_verdict,LOADED,$(LOADED_CYCLES_BUILD)/unit.log) && test $$cases -eq 0
+
+# The workload reads LOADED_CYCLES after every ray has ended, so it must equal the monitor's count.
+loaded-cycle-%: loaded-cycle-files
+	$(call sim_run,$(LOADED_CYCLES_BUILD)/bench.f,$(call design_file_field,$(LOADED_CYCLES_DESIGN),["bench"]["top"]), \
+		+test=$* $(LOADED_CYCLES_OPTIONS)) > $(LOADED_CYCLES_BUILD)/$*.log 2>&1; \
+		$(call sim_verdict,BENCH,$(LOADED_CYCLES_BUILD)/$*.log); bench=$$?; \
+		$(call sim_verdict,LOADED,$(LOADED_CYCLES_BUILD)/$*.log) && test $$bench -eq 0
+	awk '$$1 == "FIGURE" && $$2 == "loaded_cycles" { register = $$3 } $$1 == "LOADED" && $$2 == "lanes" { judged = $$7 } \
+		END { if (register == "") exit 0; print "LOADED_CYCLES " register ", monitor " judged; exit register != judged }' \
+		$(LOADED_CYCLES_BUILD)/$*.log
