@@ -482,3 +482,27 @@ loaded-cycle-%: loaded-cycle-files
 	awk '$$1 == "FIGURE" && $$2 == "loaded_cycles" { register = $$3 } $$1 == "LOADED" && $$2 == "lanes" { judged = $$7 } \
 		END { if (register == "") exit 0; print "LOADED_CYCLES " register ", monitor " judged; exit register != judged }' \
 		$(LOADED_CYCLES_BUILD)/$*.log
+
+# Directed cases of the builder's slot tags, on the RTL copy that a design file names
+# The copy must have been made already (make eco-b1, revision-c or derivative-4l), and its macro models are
+# taken from it. Revisions A and B1 fail both cases, because their builder tells a slot's triangles apart
+# by one parity bit. The derivative runs at four lanes, the revisions at two.
+.PHONY: slot-tags slot-tag-files
+
+SLOT_TAGS_DESIGN ?= design_c.json
+SLOT_TAGS_TESTS ?= failed_replaced ready_early
+SLOT_TAGS_LANES ?= $(if $(filter design_4l.json,$(notdir $(SLOT_TAGS_DESIGN))),4,2)
+SLOT_TAGS_BUILD ?= $(CHECKS_BUILD)/slot_tags_$(basename $(notdir $(SLOT_TAGS_DESIGN)))
+SLOT_TAGS_FILES = $(call design_file_field,$(SLOT_TAGS_DESIGN),["files"])
+SLOT_TAGS_MODELS = $(or $(wildcard $(dir $(firstword $(SLOT_TAGS_FILES)))macros/*.sv),$(wildcard rtl/macros/*.sv))
+
+slot-tags: $(addprefix slot-tag-,$(SLOT_TAGS_TESTS))
+
+slot-tag-files: $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv
+	mkdir -p $(SLOT_TAGS_BUILD)
+	printf '%s\n' $(wildcard tb/cells/*.sv) $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv $(SLOT_TAGS_MODELS) \
+		$(SLOT_TAGS_FILES) tb/dpt_csr_master.sv tb/slot_tags_tb.sv > $(SLOT_TAGS_BUILD)/bench.f
+
+slot-tag-%: slot-tag-files
+	$(call sim_run,$(SLOT_TAGS_BUILD)/bench.f,slot_tags_tb,$(call sim_parameter,CLIP_LANES,$(SLOT_TAGS_LANES)) \
+		$(call sim_threads,4) +test=$*) > $(SLOT_TAGS_BUILD)/$*.log 2>&1; $(call sim_verdict,SLOT_TAGS,$(SLOT_TAGS_BUILD)/$*.log)
