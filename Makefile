@@ -150,10 +150,37 @@ signoff-c:
 	$(MAKE) --no-print-directory clock-gated-share || status=1; \
 	exit $$status
 
-# Own checks of revision C: those of revision B, and the hold buffers against the target
+# Own checks of revision C: those of revision B, the hold buffers against the target, and the tests of
+# revision C's RTL mends
 own-checks-c:
 	$(MAKE) --no-print-directory FLOW_VARIANT=c own-checks check-clocks-final-fast hold-buffers \
 		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
+	$(MAKE) --no-print-directory mends-c
+	$(MAKE) --no-print-directory reset-race-c
+
+# Tests of the RTL mends that revision C and the derivatives carry and the frozen RTL does not: slot tags
+# and the loaded-cycle rule on the patched copy
+.PHONY: mends-c mends-4l reset-race-c reset-race-4l
+
+# Reset races on the synthesized and the routed netlist. CI runs the first, after the synthesis of its
+# early check.
+reset-race-c:
+	$(MAKE) --no-print-directory FLOW_VARIANT=c synth
+	$(MAKE) --no-print-directory -j2 FLOW_VARIANT=c reset-race
+	$(if $(filter ci,$(MAKECMDGOALS)),,$(MAKE) --no-print-directory -j2 FLOW_VARIANT=c reset-race \
+		RESET_RACE_NETLIST=$(REVISION_RESULTS)/c/6_final.v)
+
+reset-race-4l:
+	$(MAKE) --no-print-directory FLOW_VARIANT=4l synth
+	$(MAKE) --no-print-directory -j2 FLOW_VARIANT=4l reset-race
+	$(MAKE) --no-print-directory -j2 FLOW_VARIANT=4l reset-race RESET_RACE_NETLIST=$(REVISION_RESULTS)/4l/6_final.v
+
+mends-c: eco-b1 revision-c
+	$(MAKE) --no-print-directory -k slot-tags loaded-cycles SLOT_TAGS_DESIGN=design_c.json LOADED_CYCLES_DESIGN=design_c.json
+
+mends-4l: eco-b1 revision-c derivative-4l
+	$(MAKE) --no-print-directory -k slot-tags loaded-cycles SLOT_TAGS_DESIGN=design_4l.json \
+		LOADED_CYCLES_DESIGN=design_4l.json
 
 # The derivative dpt_wide: revision C's synthesized netlist on a landscape outline of its own, whose
 # [frozen] table compares its ports and their order with revision C's routed layout
@@ -177,6 +204,7 @@ own-checks-wide:
 	$(MAKE) --no-print-directory FLOW_VARIANT=wide own-checks check-clocks-final-fast hold-buffers \
 		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
 	$(MAKE) --no-print-directory FLOW_VARIANT=wide loop-distances LOOP_DISTANCE_FLAGS=
+	$(MAKE) --no-print-directory -j2 FLOW_VARIANT=wide reset-race RESET_RACE_NETLIST=$(REVISION_RESULTS)/wide/6_final.v
 
 # The derivative dpt_4l: revision C at four clip lanes, synthesized from its own patched copy and laid out on
 # a portrait outline of its own, whose [frozen] table compares its ports and their order with revision C's
@@ -200,6 +228,8 @@ own-checks-4l:
 		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
 	$(MAKE) --no-print-directory -j5 FLOW_VARIANT=4l step-stalls
 	$(MAKE) --no-print-directory FLOW_VARIANT=4l loop-distances LOOP_DISTANCE_FLAGS=
+	$(MAKE) --no-print-directory mends-4l
+	$(MAKE) --no-print-directory reset-race-4l
 
 # The unit benches on the derivative's copy at four lanes. The engine bench fails on its own check after
 # the core reset (run record "Derivative dpt_4l", section Function at four lanes), so this target stands
@@ -235,11 +265,12 @@ comparison:
 
 # Everything that CI runs on a landing
 ci: model-test xcheck bench-random function function-1g2 function-b1 function-c check-floorplan check-vt scan-sim equiv \
-	early early-1g2 early-c early-wide function-4l
+	early early-1g2 early-c early-wide function-4l mends-c mends-4l reset-race-c
 
 # Revision C and the derivative share a synthesis, which two placements side by side would both start.
 ifneq ($(filter ci,$(MAKECMDGOALS)),)
 early-wide: early-c
+reset-race-c: early-c
 endif
 
 

@@ -506,3 +506,73 @@ slot-tag-files: $(MACRO_DUTY_BUILD)/ICGx5_ASAP7_75t_L.sv
 slot-tag-%: slot-tag-files
 	$(call sim_run,$(SLOT_TAGS_BUILD)/bench.f,slot_tags_tb,$(call sim_parameter,CLIP_LANES,$(SLOT_TAGS_LANES)) \
 		$(call sim_threads,4) +test=$*) > $(SLOT_TAGS_BUILD)/$*.log 2>&1; $(call sim_verdict,SLOT_TAGS,$(SLOT_TAGS_BUILD)/$*.log)
+
+# Reset port racing a clock edge, on a gate netlist
+# In each pair of runs one reset port falls a few picoseconds before a clock edge in one run and as long
+# after it in the other, and every sequential cell must hold the same value just after the edge in both.
+# The synchronizer of that port and the first flop behind it are left out, because they sample the port
+# itself. Every case runs once from the unknown start of the other netlist benches and once from each
+# seed of RESET_RACE_SEEDS, whose two-state start is the same in both runs of a pair. The seeds are
+# there because a flop without reset stays unknown from the unknown start, and would compare equal
+# whatever it loads.
+.PHONY: reset-race reset-race-files
+
+RESET_RACE_NETLIST ?= $(NETLIST)
+RESET_RACE_NAME ?= $(notdir $(patsubst %/,%,$(dir $(RESET_RACE_NETLIST))))_$(basename $(notdir $(RESET_RACE_NETLIST)))
+RESET_RACE_BUILD = $(CHECKS_BUILD)/reset_race_$(RESET_RACE_NAME)
+RESET_RACE_CASES = cfg_error cfg_control cfg_counters cfg_handshake core_intake core_leaf
+RESET_RACE_SEEDS ?= 1 2
+RESET_RACE_RUNS = $(foreach case,$(RESET_RACE_CASES),$(case) $(addprefix $(case)_seed,$(RESET_RACE_SEEDS)))
+RESET_RACE_RESULTS = $(addprefix $(RESET_RACE_BUILD)/,$(addsuffix _result.txt,$(RESET_RACE_RUNS)))
+RESET_RACE_THREADS = 1
+
+# Synchronizer and first reset flop of each domain, by instance name
+RESET_RACE_EXCLUDE_cfg = ^u_clocking/(u_cfg_sync/|cfg_reset_1\b)
+RESET_RACE_EXCLUDE_core = ^u_clocking/(u_core_sync/|core_reset_1\b)
+
+$(RESET_RACE_BUILD)/%/reset_race_flops.svh: $(RESET_RACE_NETLIST) $(CELL_MODELS) scripts/flop_list.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/flop_list.py $(RESET_RACE_NETLIST) --liberty $(CHECK_SLOW_LIBS) \
+		--models $(CELL_MODELS) $(wildcard tb/cells/*.sv) --prefix reset_race_tb.dut \
+		--exclude '$(RESET_RACE_EXCLUDE_$*)' --output $@
+
+reset-race-files: $(RESET_RACE_BUILD)/cfg/reset_race_flops.svh $(RESET_RACE_BUILD)/core/reset_race_flops.svh \
+		$(CELL_MODELS)
+	printf '%s\n' $(CELL_MODELS) $(wildcard tb/cells/*.sv) $(wildcard rtl/macros/*.sv) $(RESET_RACE_NETLIST) \
+		tb/reset_race_tb.sv > $(RESET_RACE_BUILD)/files.f
+
+# A run is named DOMAIN_CASE or DOMAIN_CASE_seedN.
+race_word = $(word $(1),$(subst _, ,$(2)))
+race_start = $(if $(call race_word,3,$(1)),$(call sim_random_start,$(patsubst seed%,%,$(call race_word,3,$(1))),dpt))
+race_options = $(SIM_NETLIST_OPTIONS) $(call sim_threads,$(RESET_RACE_THREADS)) \
+	$(call sim_include,$(RESET_RACE_BUILD)/$(call race_word,1,$(1))) $(call race_start,$(1)) \
+	+race_reset=$(call race_word,1,$(1)) +race_case=$(call race_word,2,$(1))
+
+# The result file holds PASS or FAIL, so that every pair runs and the list ends the check. Both runs go
+# ahead when one fails, and the comparison fails on a missing dump.
+$(RESET_RACE_BUILD)/%_result.txt: reset-race-files
+	rm -f $(addprefix $(RESET_RACE_BUILD)/$*_,before.txt after.txt compare.txt) $@
+	failed=0; \
+	for side in before after; do \
+		$(call sim_run,$(RESET_RACE_BUILD)/files.f,reset_race_tb,$(call race_options,$*) +race=$$side \
+			+dump=$(RESET_RACE_BUILD)/$*_$$side.txt) > $(RESET_RACE_BUILD)/$*_$$side.log 2>&1; \
+		status=$$?; grep -h "^RACE" $(RESET_RACE_BUILD)/$*_$$side.log; \
+		test $$status -eq 0 && grep -q "^RACE PASS" $(RESET_RACE_BUILD)/$*_$$side.log || failed=1; \
+	done; \
+	$(PYTHON) scripts/flop_compare.py $(RESET_RACE_BUILD)/$*_before.txt $(RESET_RACE_BUILD)/$*_after.txt --name $* \
+		> $(RESET_RACE_BUILD)/$*_compare.txt 2>&1 || failed=1; \
+	grep -m 30 "differs:" $(RESET_RACE_BUILD)/$*_compare.txt; grep -v "differs:" $(RESET_RACE_BUILD)/$*_compare.txt; \
+	if test $$failed -eq 0; then echo PASS > $@; else echo FAIL > $@; fi
+
+reset-race-%: $(RESET_RACE_BUILD)/%_result.txt
+	grep -q "^PASS" $<
+
+reset-race: $(RESET_RACE_RESULTS)
+	failed=0; \
+	for run in $(RESET_RACE_RUNS); do \
+		result=$$(cat $(RESET_RACE_BUILD)/$${run}_result.txt 2>/dev/null || echo "no result"); \
+		echo "RACE $(RESET_RACE_NAME) $$run: $$result"; \
+		test "$$result" = PASS || failed=$$((failed + 1)); \
+	done; \
+	if test $$failed -eq 0; then echo "RACE $(RESET_RACE_NAME) PASS: $(words $(RESET_RACE_RUNS)) run pairs agree on every flop"; \
+	else echo "RACE $(RESET_RACE_NAME) FAIL: $$failed of $(words $(RESET_RACE_RUNS)) run pairs differ or did not finish"; false; fi
