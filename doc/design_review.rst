@@ -69,9 +69,9 @@ revision A (run record "Sign-off of revision A") and the fix is in the frozen RT
        triangle for slot 3 could traverse a mix of the two pyramids, and a
        ray meant for the old triangle could wait and traverse the new one.
      - high
-     - Rays and beats carry a 1-bit slot generation. A ray is resident from
-       its slot check, which wins against the builder's start in the same
-       cycle, and a stale generation is rejected.
+     - Rays and beats carry a 1-bit slot generation. A ray accepted for its
+       slot is resident from its slot check, which wins against the
+       builder's start in the same cycle, and a stale generation is rejected.
      - ``rebuild``
      - closed: ``rebuild`` passes
    * - R6
@@ -174,12 +174,18 @@ revision A (run record "Sign-off of revision A") and the fix is in the frozen RT
        logic, so core flops could capture a value that changed between
        clock edges while traffic was running.
      - high
-     - The asynchronous assertion gates only the ready and valid outputs.
-       Internal flops are reset from a copy delayed by two more flops, which
-       asserts and releases on clock edges. The core domain works the same
-       way.
-     - ``reset_cfg``, ``reset_core``
-     - closed: ``reset_cfg`` and ``reset_core`` pass
+     - In both domains the asynchronous assertion gates the ready and valid
+       outputs, and internal flops are reset from a copy delayed by two more
+       flops, which asserts and releases on clock edges. In revisions A, B
+       and B1 and the speed grade the gated ready and valid still carry the
+       assertion into internal flops (a take, the apply of a register
+       write). Revision C and the derivatives drive those flops from the
+       two delay flops instead.
+     - ``reset_cfg``, ``reset_core``, and for revision C and the
+       derivatives the reset-race run (``make reset-race``, run record "RTL
+       mends of revision C and the derivatives")
+     - open (listed in the README) for revisions A, B and B1 and the
+       grade; closed for revision C and the derivatives: reset-race passes
    * - C5
      - A ray held up at the transform unit across two rebuilds of its slot
        carried the same 1-bit generation as the newest triangle and was

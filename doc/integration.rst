@@ -25,9 +25,10 @@ triangles into slots. The neighbours must follow these rules.
   again, lowers ``t_max`` of the next ray with that id. A retire for a ray
   that has not ended is dropped and sets RETIRE_EARLY (the LAUDATION-DPT
   specification, section Hits and retire).
-* Every ray must be retired. A ray holds its id and counts as resident in
-  its slot until its retire, and a rebuild of that slot waits, with
-  ``disp_tready`` low, until the slot has no resident ray.
+* Every ray must be retired. A ray holds its id until its retire, and a ray
+  accepted for its slot also counts as resident there until then. A rebuild
+  of the slot waits until the slot has no resident ray (the LAUDATION-DPT
+  specification, section Slots and generations).
 * A ray whose id is still in use waits at the port and holds up the rays
   behind it (the LAUDATION-DPT interface, section Requests that meet).
 * Hits only lower ``t_max``.
@@ -141,11 +142,10 @@ the synchronizer outputs are held inactive.
        hit, leaf and stream ports goes on. Shared with the AXI4-Lite master.
 
 At power-up both resets are held together, which starts the divider from a
-known phase. The register reset takes effect only once ``cfg_clk`` runs, so
-the block holds its ray and stream enables off until the register domain has
-run once. The full effect of each reset is given in the LAUDATION-DPT
-specification, section Resets, and what the ports show in the LAUDATION-DPT
-interface, section Resets at the ports.
+known phase. The full effect of each reset is given in the LAUDATION-DPT
+specification, section Resets. What the ports show, and when traffic can
+start after power-up, is given in the LAUDATION-DPT interface, section
+Resets at the ports.
 
 Port budgets and loads
 ----------------------

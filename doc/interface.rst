@@ -138,8 +138,9 @@ Displacement stream (north edge)
      - ``core_clk``
      - 330 ps
      - The builder can take a beat. Low during a core reset, while
-       CONTROL.DISP_EN is 0, while the builder holds a first beat for a slot
-       that still has resident rays, and while a bank write buffer is full.
+       CONTROL.DISP_EN is 0, and while a beat waits in the port register
+       behind one that the builder holds (a first beat for a slot with
+       resident rays, or a beat whose bank write buffer is full).
    * - ``disp_tdata``
      - in
      - 128
@@ -349,10 +350,11 @@ Registers
 ---------
 
 The register space has a 12-bit byte address and 32-bit data, and every
-register is a word at a word-aligned address. Reads of an unmapped address
-return 0 and writes to one are ignored. Writes to a read-only register are
-ignored too. Every response is OKAY. On every writable register (CONTROL,
-ERROR and COUNTER_CLEAR) a byte is written only when its strobe is high.
+register is a word at a word-aligned address. Address bits 1:0 are ignored.
+Reads of an unmapped address return 0 and writes to one are ignored. Writes
+to a read-only register are ignored too. Every response is OKAY. On every
+writable register (CONTROL, ERROR and COUNTER_CLEAR) a byte is written only
+when its strobe is high.
 
 A write is taken when the address and the data are both present:
 ``csr_awready`` and ``csr_wready`` rise together when ``csr_awvalid`` and
@@ -756,8 +758,9 @@ it says so.
    * - Several words for one bank's write buffer
      - They wait in the buffer and drain in cycles when the bank is not
        read. Each word of a slot has its own row and is written once, so the
-       order of the writes is free. ``disp_tready`` is low while a buffer is
-       full.
+       order of the writes is free. While a buffer is full the builder
+       holds the beat that needs it, and the port takes one more beat before
+       ``disp_tready`` falls.
    * - A retire and a new ray on one id
      - The new ray waits at the port until the retire frees the id, and rays
        behind it wait too. A retire and the acceptance of the same id cannot
@@ -812,5 +815,7 @@ sticky error bits are 0, and CONTROL keeps its value. Rays in flight are
 dropped without end-of-ray records, which is why the neighbours on the ray,
 hit, leaf and stream ports must be reset with the core. After a register
 reset CONTROL is 0x00000003, and the AXI4-Lite master must have been reset
-with it. The full effect of each reset is given in the specification, section
+with it. CONTROL has no defined value before its first register reset, so
+after power-up no ray or beat is taken until ``cfg_rst_n`` has been released
+once. The full effect of each reset is given in the specification, section
 Resets.

@@ -180,8 +180,14 @@ when:
 
 A triangle sets one error bit, the first that applies in the order of the
 list. The level is the one of the triangle's first beat. After a failure the
-rest of the triangle, up to its ``disp_tlast``, is taken and discarded. Words of a failed triangle that were already written stay in
-the banks but are never read, since no ray is accepted for a FAILED slot.
+rest of the triangle, up to its ``disp_tlast``, is taken and discarded.
+Words of a failed triangle that were already written stay in the banks but
+are never read, since no ray is accepted for a FAILED slot.
+
+The builder checks a beat in the cycle after the port takes it, or later if
+the beat waits behind a held beat or is itself a first beat held for
+resident rays. A failing beat makes its slot FAILED at the end of the cycle
+in which it is checked and sets its error bit one cycle later.
 
 Slots and generations
 ---------------------
@@ -193,10 +199,11 @@ generation 0.
 When the first beat of a triangle for slot ``S`` is accepted at the port, the
 slot takes the new generation in the next cycle and stops accepting rays of
 the old one. A slot check in that cycle still sees the old state.
-Its state becomes BUILDING. The builder then holds the beat (``disp_tready``
-low) until the slot's resident count is zero, and builds the triangle from the
-next cycle on. The slot becomes READY only when the last word of the triangle
-has been written into its bank, with no write for that slot left in the
+Its state becomes BUILDING. The builder then holds the beat until the slot's
+resident count is zero, and the port takes one more beat before
+``disp_tready`` falls. The build starts in the cycle after the count reaches
+zero. The slot becomes READY only when the last word of the triangle has
+been written into its bank, with no write for that slot left in the
 builder's pipeline or write buffers.
 
 The intake decides a ray's slot check in one cycle. A ray for slot ``S`` and
@@ -224,12 +231,13 @@ generation ``g``:
      - any
      - error end-of-ray, RAY_SLOT
 
-A ray counts as resident from the cycle of its slot check until its retire.
-If the slot check and the builder's start fall in one cycle, the ray wins: it
-is counted, and the build waits for it. A ray of the new generation that is
-checked before the switch is answered as stale, so the transform unit sends
-rays of a new generation only once the stream source has sent its first beat
-and the block has accepted it.
+A ray accepted for its slot counts as resident from the cycle of its slot
+check until its retire. A ray answered with an error end-of-ray is not
+resident. If the slot check and the builder's start fall in one cycle, the
+ray wins: it is counted, and the build waits for it. A ray of the new
+generation that is checked before the switch is answered as stale, so the
+transform unit sends rays of a new generation only once the stream source
+has sent its first beat and the block has accepted it.
 
 The checks of one ray are made in this order, and the first that applies
 decides: RAY_SLOT, RAY_RANGE, RAY_EMPTY, RAY_STALE, wait, accept. The id
@@ -278,15 +286,15 @@ Rays arrive on ``ray_valid``, ``ray_ready`` and ``ray_data[255:0]``.
    * - 255:144
      - ignored
 
-The intake takes at most one ray every four cycles. A ray whose id is still in
-use is taken into the intake's port register and waits there with
-``ray_ready`` low, so every ray behind it waits at the port. A ray's first
-step needs leaf FIFO credit like any other step, so during a long
-``leaf_ready`` stall the intake stops taking rays once the credit is used
-up. ``w0 = 8192 - u0 -
-v0``. A ray with ``u0``, ``v0``, ``w0`` or ``h0`` outside [-16384, 16383]
-gets an error end-of-ray (RAY_RANGE). A ``t_max`` of 0xFFFF is taken as
-0xFFFE.
+The intake takes at most one ray every four cycles. The port register is one
+ray deep, so after an idle spell a second ray can be taken two cycles after
+the first. A ray whose id is still in use is taken into the intake's port
+register and waits there with ``ray_ready`` low, so every ray behind it
+waits at the port. A ray's first step needs leaf FIFO credit like any other
+step, so during a long ``leaf_ready`` stall the intake stops taking rays
+once the credit is used up. ``w0 = 8192 - u0 - v0``. A ray with ``u0``,
+``v0``, ``w0`` or ``h0`` outside [-16384, 16383] gets an error end-of-ray
+(RAY_RANGE). A ``t_max`` of 0xFFFF is taken as 0xFFFE.
 
 Every accepted ray, including one answered with an error end-of-ray, holds its
 id until the tester retires it. The tester sends exactly one retire for every
@@ -486,9 +494,10 @@ lowers ``t_max``. A retire frees the ray's id after the update, if any, has
 been applied. Until a ray's first update arrives, its steps use the
 ``t_max`` that came with the ray.
 
-A hit or retire for an id that is not in use is dropped and sets HIT_IDLE. A
-retire for a ray that has not yet ended is dropped and sets RETIRE_EARLY; an
-update in the same hit is still applied. An update is written within two
+A hit word with neither the update nor the retire flag is ignored. A hit or
+retire for an id that is not in use is dropped and sets HIT_IDLE. A retire
+for a ray that has not yet ended is dropped and sets RETIRE_EARLY; an update
+in the same hit is still applied. An update is written within two
 cycles of its handshake, and a step that issues later uses it.
 ``hit_ready`` is high whenever the core is out of reset.
 
@@ -539,8 +548,10 @@ cycles, build cycles (cycles in which a triangle is in progress, from its
 first beat's acceptance until its slot becomes READY or FAILED) and built
 triangles (those that became READY). An error ray takes one issue slot of
 the loop, to send its record, and counts as a step. Counters wrap at 2^32.
-A write to CONTROL takes effect in the core cycle after the cfg_clk edge
-that completes it.
+
+A write to CONTROL is applied at the ``cfg_clk`` edge at which ``csr_bvalid``
+rises. From the second core edge after it, no ray or beat is taken while
+RAY_EN or DISP_EN is 0.
 
 Units
 -----
@@ -695,7 +706,8 @@ under these rules.
   cycle in which its state is written. The single-port ray-state RAM
   therefore never takes a read cycle away from the loop.
 * Bank reads have priority over builder writes. A write waits in its bank's
-  buffer, and a full buffer holds ``disp_tready`` low.
+  buffer. The builder holds a beat whose buffer is full, and the port takes
+  one more beat before ``disp_tready`` falls.
 * Until a ray's first hit, the loop takes ``t_max`` from the ray-state word.
   After it, the hit-seen flag selects the regfile, and a hit written in the
   cycle of the read is forwarded.

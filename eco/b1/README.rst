@@ -25,8 +25,9 @@ base, and the change lives in the three patches in this folder.
        2, and adds the run ``+test=leaf_hold`` on the stall case.
        ``unit/engine_tb.sv`` ties the new engine input to 0.
    * - ``doc.patch``
-     - Specification, sections Leaf output and Clocking. Interface, sections
-       Register map, ID, CONTROL and Resets at the ports.
+     - Specification, sections Leaf output, Clocking and Throughput and
+       latency. Interface, sections Register map, ID, CONTROL and Resets at
+       the ports.
 
 The reference model has no register map, so it needs no patch. The bench
 reads its cases from the copy, which holds ``tests/cases`` unchanged.

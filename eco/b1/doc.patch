@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -382,7 +382,7 @@
+@@ -384,7 +384,7 @@
     * - 0x000
       - ID
       - RO
@@ -9,7 +9,7 @@
       - constant
       - Block identifier.
     * - 0x004
-@@ -390,7 +390,7 @@
+@@ -392,7 +392,7 @@
       - RW
       - 0x00000003
       - ``cfg_rst_n``
@@ -18,7 +18,7 @@
     * - 0x008
       - STATUS
       - RO
-@@ -483,8 +483,9 @@
+@@ -485,8 +485,9 @@
  ID
  ~~
  
@@ -30,7 +30,7 @@
  
  CONTROL
  ~~~~~~~
-@@ -510,7 +511,13 @@
+@@ -512,7 +513,13 @@
       - 1
       - When 1, ``disp_tready`` may rise. When 0, ``disp_tready`` stays low
         and no beat is taken.
@@ -45,7 +45,7 @@
       -
       - RO
       - 0
-@@ -520,6 +527,12 @@
+@@ -522,6 +529,12 @@
  run to their end, and a triangle already started waits for its remaining
  beats.
  
@@ -58,7 +58,7 @@
  STATUS
  ~~~~~~
  
-@@ -798,7 +811,8 @@
+@@ -801,7 +814,8 @@
       - Unchanged.
     * - ``leaf_valid``
       - Low. Records in the leaf FIFO are discarded.
@@ -70,7 +70,7 @@
       - Unchanged. The registers can be read and written.
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -459,6 +459,17 @@
+@@ -467,6 +467,17 @@
  A record without a leaf has zero in bits 49:10. The records of one ray leave in
  the order of its steps. Records of different rays may interleave in any order.
  
@@ -88,7 +88,19 @@
  Hits and retire
  ~~~~~~~~~~~~~~~
  
-@@ -727,7 +738,11 @@
+@@ -550,8 +561,9 @@
+ the loop, to send its record, and counts as a step. Counters wrap at 2^32.
+ 
+ A write to CONTROL is applied at the ``cfg_clk`` edge at which ``csr_bvalid``
+-rises. From the second core edge after it, no ray or beat is taken while
+-RAY_EN or DISP_EN is 0.
++rises. From the next core edge no new leaf record is presented while
++LEAF_HOLD is 1, and from the core edge after that no ray or beat is taken
++while RAY_EN or DISP_EN is 0.
+ 
+ Units
+ -----
+@@ -739,7 +751,11 @@
  16 scan chains are balanced to within one flop and ordered by placement. A
  lockup latch sits wherever a chain passes between ``core_clk`` and
  ``cfg_clk`` flops, and no chain ends on the first stage of a synchronizer.
