@@ -153,10 +153,12 @@ signoff-c:
 # Own checks of revision C: those of revision B, the hold buffers against the target, and the tests of
 # revision C's RTL mends
 own-checks-c:
-	$(MAKE) --no-print-directory FLOW_VARIANT=c own-checks check-clocks-final-fast hold-buffers \
-		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
-	$(MAKE) --no-print-directory mends-c
-	$(MAKE) --no-print-directory reset-race-c
+	status=0; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=c own-checks check-clocks-final-fast hold-buffers \
+		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT) || status=1; \
+	$(MAKE) --no-print-directory mends-c || status=1; \
+	$(MAKE) --no-print-directory reset-race-c || status=1; \
+	exit $$status
 
 # Tests of the RTL mends that revision C and the derivatives carry and the frozen RTL does not: slot tags
 # and the loaded-cycle rule on the patched copy
@@ -201,10 +203,13 @@ signoff-wide:
 # at placement against revision C's. Stages that are longer with less slack are listed in the run record
 # "Derivative dpt_wide" and not held here, so the table stops only when it cannot be made.
 own-checks-wide:
-	$(MAKE) --no-print-directory FLOW_VARIANT=wide own-checks check-clocks-final-fast hold-buffers \
-		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
-	$(MAKE) --no-print-directory FLOW_VARIANT=wide loop-distances LOOP_DISTANCE_FLAGS=
-	$(MAKE) --no-print-directory -j2 FLOW_VARIANT=wide reset-race RESET_RACE_NETLIST=$(REVISION_RESULTS)/wide/6_final.v
+	status=0; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=wide own-checks check-clocks-final-fast hold-buffers \
+		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT) || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=wide loop-distances LOOP_DISTANCE_FLAGS= || status=1; \
+	$(MAKE) --no-print-directory -j2 FLOW_VARIANT=wide reset-race RESET_RACE_NETLIST=$(REVISION_RESULTS)/wide/6_final.v \
+		|| status=1; \
+	exit $$status
 
 # The derivative dpt_4l: revision C at four clip lanes, synthesized from its own patched copy and laid out on
 # a portrait outline of its own, whose [frozen] table compares its ports and their order with revision C's
@@ -224,12 +229,14 @@ signoff-4l:
 # traversing, and the loop-stage table against revision C's, whose longer stages the run record
 # "Derivative dpt_4l" lists
 own-checks-4l:
-	$(MAKE) --no-print-directory FLOW_VARIANT=4l own-checks check-clocks-final-fast hold-buffers \
-		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT)
-	$(MAKE) --no-print-directory -j5 FLOW_VARIANT=4l step-stalls
-	$(MAKE) --no-print-directory FLOW_VARIANT=4l loop-distances LOOP_DISTANCE_FLAGS=
-	$(MAKE) --no-print-directory mends-4l
-	$(MAKE) --no-print-directory reset-race-4l
+	status=0; \
+	$(MAKE) --no-print-directory -k FLOW_VARIANT=4l own-checks check-clocks-final-fast hold-buffers \
+		HOLD_BUFFER_LIMIT=$(C_HOLD_BUFFER_LIMIT) || status=1; \
+	$(MAKE) --no-print-directory -j5 FLOW_VARIANT=4l step-stalls || status=1; \
+	$(MAKE) --no-print-directory FLOW_VARIANT=4l loop-distances LOOP_DISTANCE_FLAGS= || status=1; \
+	$(MAKE) --no-print-directory mends-4l || status=1; \
+	$(MAKE) --no-print-directory reset-race-4l || status=1; \
+	exit $$status
 
 # The unit benches on the derivative's copy at four lanes. The engine bench fails on its own check after
 # the core reset (run record "Derivative dpt_4l", section Function at four lanes), so this target stands
