@@ -7,10 +7,14 @@ revision C's with the patches in ``derivative_4l``: ``CLIP_LANES`` defaults
 to 4 and the leaf FIFO holds 48 records. It has its own synthesis, design
 file and portrait outline, and revision C's flow settings apart from the
 outline, two tree and hold settings and the port buffers put back after the
-tree's repair. Release 1.5 has not been run (run record "Release 1.5,
-first attempt"), so figures come from the whole sign-off of the derivative's
-final layout in a working build (``make signoff-4l`` on commit
-``05b9d9b``, whose flow and RTL are those of ``ad4eab1``) unless a paragraph names another run.
+tree's repair. Figures below come from the whole sign-off of the
+derivative's layout in a working build (``make signoff-4l`` on commit
+``05b9d9b``, whose flow and RTL are those of ``ad4eab1``) unless a paragraph
+names another run. That layout was later replaced: revision C's RTL mends
+reach the derivative through its copy, and release 1.5 laid it out again and
+signed it off with them (run records "RTL mends of revision C and the
+derivatives" and "Release 1.5 sign-off of revisions A, B, B1 and C, the
+speed grade and the derivatives").
 
 The derivative ends its whole sign-off with 28 checks passed, the mutants
 check open (24 of 30, section Mutants below) and the record check failing

@@ -70,3 +70,7 @@ release-1.4-wide,sign-off,2,69110,11458,63.8,41.8,0,1.9,,0,signoff_release_1_4.r
 4l-hold-eco-routed-budgets,sign-off timing,4,,,,,0,-0.2,,,derivative_4l.rst
 4l-tree-c,sign-off,4,74475,12124.5,62.3,23.2,0,2.0,0,0,derivative_4l.rst
 4l,sign-off,4,75214,12380.0,63.0,45.5,0,2.4,0,0,derivative_4l.rst
+c-mends,sign-off,2,68440,11151,,28.3,0,1.8,0,0,rtl_mends.rst
+c-mends-strip30,floorplan,2,,10073,57.5,,,,,,rtl_mends.rst
+4l-mends,sign-off,4,,12430,,37.8,0,3.1,0,0,rtl_mends.rst
+wide-mends-part,sign-off timing,2,,11383,,30.2,0,1.6,,,rtl_mends.rst
