@@ -406,7 +406,9 @@ plan above are others.
 
 A finding is closed when the runs and checks that cover it pass on revision
 C's routed layout and its fix is in revision C's patches or flow. The
-figures of those runs are in run record "Revision C", from release 1.3.
+figures of those runs are from release 1.5, on the layout with the RTL
+mends (run records "Revision C" and "RTL mends of revision C and the
+derivatives").
 
 .. list-table::
    :header-rows: 1
@@ -435,9 +437,9 @@ figures of those runs are in run record "Revision C", from release 1.3.
        project's clock check with each SRAM clock's arrival against the
        registers' at SS and FF
      - closed: the gates are ``ICGx5`` and take the tap themselves; the
-       sign-off's electrical checks pass on ``dpt-c`` in release 1.3, and
-       the SRAM clocks lead the registers by 52.8 to 86.4 ps at SS and 37.3
-       to 65.5 ps at FF
+       sign-off's electrical checks pass on ``dpt-c`` in release 1.5, and
+       the SRAM clocks lead the registers by 46.3 to 75.1 ps at SS and 34.6
+       to 57.6 ps at FF
    * - C2
      - The draft asked for at most 6,000 hold buffers and at most
        11,300 um2 of cells. 6,000 buffers land at about 11,470 to
@@ -447,7 +449,7 @@ figures of those runs are in run record "Revision C", from release 1.3.
        most 11,500 um2.
      - the ``cell_area_um2`` goal of ``dpt-c``, and the project's count of
        hold buffers on revisions B and C
-     - closed: 11,043.9 um2 of cells (goal met in release 1.3) and 3,598
+     - closed: 11,150.8 um2 of cells (goal met in release 1.5) and 4,692
        hold buffers, against revision B's 12,074
    * - C3
      - The draft had revision C's bench check each macro clock's edges
@@ -509,7 +511,7 @@ dpt_wide".
        a point of 50%.
      - the sign-off's die-area and outline goals on ``dpt_wide``, and
        ``make check-start-utilization FLOW_VARIANT=wide``
-     - closed: 515 rows, die 229.392 x 143.370 um, 32,887.9 um2 (goal met in release 1.4); starting utilization 50.02%, and the check fails on revision C's 55.55%
+     - closed: 515 rows, die 229.392 x 143.370 um, 32,887.9 um2 (goal met in release 1.5); starting utilization 50.04%, and the check was seen failing on revision C's 55.55%
    * - D2
      - The draft's frozen table kept ``logic`` against revision C's final
        layout. The derivative's chains are stitched by its own placement,
@@ -523,7 +525,7 @@ dpt_wide".
        against revision C's RTL prove the logic, as on ``dpt-c``.
      - ``frozen``, ``equiv`` and ``rtl`` on ``dpt_wide`` in the whole
        sign-off
-     - closed: frozen 0 changes on ports and pin order against revision C; equiv proves 14,466 of 14,466 registers, and rtl passes (release 1.4)
+     - closed: frozen 0 changes on ports and pin order against revision C; equiv proves 14,503 of 14,503 registers, and rtl passes (release 1.5)
    * - D3
      - The draft kept the intake, the ray-state SRAM and ``t_max`` at the
        west pins and put clip, sort and queue east of a centred bank row,
@@ -540,7 +542,7 @@ dpt_wide".
        with less slack is fixed in the floorplan before routing.
      - ``make loop-distances FLOW_VARIANT=wide``, and the worst setup paths
        by class at placement and in the sign-off
-     - open: the loop memories sit around the central column and setup is +41.8 ps at SS in release 1.4, but six loop stages are longer with less slack at placement and two floorplan changes did not fix them (run record "Derivative dpt_wide")
+     - open: the loop memories sit around the central column and setup is +30.2 ps at SS in release 1.5, but three loop stages are longer with less slack at placement (six before the RTL mends, when two floorplan changes did not fix them; run records "Derivative dpt_wide" and "RTL mends of revision C and the derivatives")
 
 Derivative dpt_4l
 -----------------
@@ -576,7 +578,7 @@ are in run record "Derivative dpt_4l".
        derivative's synthesis reads too.
      - ``bench_clip_lanes`` = 4 and ``node_step_rate`` in the derivative's
        sign-off, and ``rtl`` against the patched RTL
-     - closed: PARAMS and the bench read four lanes, ``node_step_rate`` 1.0 and ``rtl`` passes against the patched RTL (whole sign-off of the derivative in a working build)
+     - closed: PARAMS and the bench read four lanes, ``node_step_rate`` 1.0 and ``rtl`` passes against the patched RTL (release 1.5)
    * - F2
      - The leaf FIFO kept 32 entries. At four lanes up to ten steps hold
        leaf credit (eight in the loop, the pick and the park slot), four
@@ -605,7 +607,7 @@ are in run record "Derivative dpt_4l".
        Vt, sizing and placement, or stays a listed miss.
      - the csr run at four lanes, and setup by loop stage at SS in the run
        record
-     - closed: the csr run passes at four lanes with 8 cycles, and the multiply-and-scale stage meets at SS with +39.2 ps on the routed layout; the engine unit bench fails on its own race after the core reset, on every RTL (listed in the run record)
+     - closed: the csr run passes at four lanes with 8 cycles, and the routed layout with the RTL mends meets setup at SS with +37.8 ps on its worst path, so the multiply-and-scale stage meets too (release 1.5; +39.2 ps on that stage before the mends); the engine unit bench fails on its own race after the core reset, on every RTL (listed in the run record)
    * - F4
      - The draft's die "near 146 x 232 um" has a height over width of
        1.589, outside the locked goal of 1.59 to 1.61.

@@ -12,14 +12,14 @@ derivative's layout in a working build (``make signoff-4l`` on commit
 ``05b9d9b``, whose flow and RTL are those of ``ad4eab1``) unless a paragraph
 names another run. That layout was later replaced: revision C's RTL mends
 reach the derivative through its copy, and release 1.5 laid it out again and
-signed it off with them (run records "RTL mends of revision C and the
+judged it with them (run records "RTL mends of revision C and the
 derivatives" and "Release 1.5 sign-off of revisions A, B, B1 and C, the
 speed grade and the derivatives").
 
 The derivative ends its whole sign-off with 28 checks passed, the mutants
 check open (24 of 30, section Mutants below) and the record check failing
-only because ``runs/signoff.csv`` has no rows for it yet: those come from a
-run with ``--record``, which release 1.5 will be. It is not signed off.
+only because ``runs/signoff.csv`` had no rows for it then: those come from a
+run with ``--record``, which release 1.5 was. It is not signed off.
 
 .. code-block:: text
 
@@ -31,7 +31,7 @@ run with ``--record``, which release 1.5 will be. It is not signed off.
 
 .. image:: ../doc/layout_4l.png
    :width: 320
-   :alt: Routed block, derivative dpt_4l
+   :alt: Routed block, derivative dpt_4l as laid out with the RTL mends in release 1.5
 
 Function at four lanes
 ----------------------
@@ -611,9 +611,10 @@ What failed or went unchecked
 * The clock insertion at SS is 298.2 ps against the plan's 300 ps.
 * DRC: 132 of the 360 windows were not reached by any seed (section DRC on
   further samples).
-* Release 1.5 has not been run, so no clean checkout has judged the
-  derivative yet, and ``runs/signoff.csv`` has no rows for it (run record
-  "Release 1.5, first attempt").
+* The layout of this record has no rows in ``runs/signoff.csv``. Release
+  1.5 judged the derivative's layout with the RTL mends from a clean
+  checkout and recorded its rows (run record "Release 1.5 sign-off of
+  revisions A, B, B1 and C, the speed grade and the derivatives").
 * The leaf FIFO's head is read with a row index that synthesis sees reach
   past the twelfth row (``SV-276``); the row pointer wraps at 11, so the
   value is never used, and the proofs pass.

@@ -24,7 +24,7 @@ targets, on its routed GDS of 229.392 x 143.370 um:
 
 .. image:: ../doc/layout_wide.png
    :width: 480
-   :alt: Routed block, derivative dpt_wide
+   :alt: Routed block, derivative dpt_wide as laid out with the RTL mends in release 1.5
 
 Outline
 -------

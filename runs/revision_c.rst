@@ -92,7 +92,7 @@ the 16 chains of 902 to 903 flops.
 
 .. image:: ../doc/layout_c.png
    :width: 320
-   :alt: Routed block, revision C
+   :alt: Routed block, revision C as laid out with the RTL mends in release 1.5
 
 
 Synthesis

@@ -74,3 +74,10 @@ c-mends,sign-off,2,68440,11151,,28.3,0,1.8,0,0,rtl_mends.rst
 c-mends-strip30,floorplan,2,,10073,57.5,,,,,,rtl_mends.rst
 4l-mends,sign-off,4,,12430,,37.8,0,3.1,0,0,rtl_mends.rst
 wide-mends-part,sign-off timing,2,,11383,,30.2,0,1.6,,,rtl_mends.rst
+release-1.5-a,sign-off,2,75777,11676,57.9,38.5,0,6.0,,0,signoff_release_1_5.rst
+release-1.5-b,sign-off,2,77365,11860,65.4,33.4,0,7.8,,0,signoff_release_1_5.rst
+release-1.5-b1,sign-off,2,77365,11860,65.4,33.4,0,7.7,,0,signoff_release_1_5.rst
+release-1.5-1g2,sign-off,2,76992,11885,65.5,30.1,0,10.1,,0,signoff_release_1_5.rst
+release-1.5-c,sign-off,2,68440,11151,67.1,28.3,0,1.8,,0,signoff_release_1_5.rst
+release-1.5-wide,sign-off,2,68471,11383,63.6,30.2,0,1.6,,0,signoff_release_1_5.rst
+release-1.5-4l,sign-off,4,75537,12430,63.2,37.8,0,3.1,,0,signoff_release_1_5.rst
