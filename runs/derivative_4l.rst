@@ -14,7 +14,7 @@ names another run. That layout was later replaced: revision C's RTL mends
 reach the derivative through its copy, and release 1.5 laid it out again and
 judged it with them (run records "RTL mends of revision C and the
 derivatives" and "Release 1.5 sign-off of revisions A, B, B1 and C, the
-speed grade and the derivatives").
+speed grade and the derivatives"). The picture below is of the new layout.
 
 The derivative ends its whole sign-off with 28 checks passed, the mutants
 check open (24 of 30, section Mutants below) and the record check failing

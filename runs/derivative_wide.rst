@@ -9,7 +9,12 @@ are revision C's, and so are its flow settings apart from the outline, the
 macro places, the pins, the bumps, one tree setting and the port buffers put
 back after the tree's repair. Figures come from the release 1.4 run unless a
 paragraph names another (run record "Release 1.4 sign-off of revisions A,
-B, B1 and C, the speed grade and the derivative").
+B, B1 and C, the speed grade and the derivative"). That layout was later
+replaced: revision C's RTL mends changed the netlist, and release 1.5 laid
+it out again and judged it; its figures are in run records "RTL mends of
+revision C and the derivatives" and "Release 1.5 sign-off of revisions A, B,
+B1 and C, the speed grade and the derivatives". The picture below is of the
+new layout.
 
 The derivative ends the whole sign-off in ``SIGNOFF OPEN`` with 28 checks
 passed and only the mutants check open (25 of 30, section Mutants below). It

@@ -7,7 +7,11 @@ in front of each of the 15 SRAM clock pins (``revision_c/rtl.patch``), and it
 is synthesized and laid out again with the hold repair changed at its cause.
 Figures come from the release 1.3 run unless a paragraph names another
 (run record "Release 1.3 sign-off of revisions A, B, B1 and C and the speed
-grade").
+grade"). That layout was later replaced: revision C's RTL mends changed its
+netlist, and release 1.5 laid it out again and judged it; its figures are in
+run records "RTL mends of revision C and the derivatives" and "Release 1.5
+sign-off of revisions A, B, B1 and C, the speed grade and the derivatives".
+The picture below is of the new layout.
 
 Revision C ends the whole sign-off in ``SIGNOFF OPEN`` with 28 checks passed
 and only the mutants check open (25 of 30, section Mutants below). It is not
